@@ -34,8 +34,9 @@ Parameters
      - Value
      - Notes
    * - ``LANES``
-     - 8
-     - evaluation lanes, 4 or 8, set in ``cpl_pkg``
+     - 4
+     - evaluation lanes, 4 or 8, set in ``cpl_pkg``; 4 brings the design
+       nearest its planned size (see the README)
    * - maximum row length
      - 1,024 pixels (512 pairs)
      -
@@ -74,7 +75,10 @@ Every row of a frame holds the same number of pairs, ``L0``, which is that of
 row 0. The frame's configuration is the configuration that the core holds when
 the frame's ``west_sof`` is accepted. Window, band, limits and reference are
 latched together at that moment and stay fixed for the whole frame, including
-its extraction, search and report.
+its extraction, search and report. Window, band and the configured state are
+latched at every ``west_sof``, also for a frame that is dropped there, so a
+frame that starts unconfigured has no tip flags. The limits and the reference
+change only at a ``west_sof`` that is accepted.
 
 Tip flags
 ~~~~~~~~~
@@ -85,7 +89,9 @@ A pixel at ``(x, y)`` with height ``h`` is a tip pixel when
 window end, which is the pair ``x_max / 2`` (integer division) of row ``y_max``.
 If row ``y_max`` has fewer pairs, the window ends with the ``west_sol`` that
 ends that row. The window must end inside the frame, so ``y_max`` must be less
-than the number of rows and ``x_max`` less than ``2 L0``.
+than the number of rows. A ``west_sof`` that ends row ``y_max`` before the pair
+``x_max / 2`` ends the window, and the frame that it starts is early (see
+Invalid and dropped frames).
 
 Labeling
 ~~~~~~~~
@@ -110,7 +116,11 @@ upward in each frame. Every other distinct label that the pair touches forms a
 merge event with the chosen label.
 
 A merge event is pushed to the merge queue unless it equals the last event
-pushed (the pair of labels in either order). The merge engine links the larger
+offered to the queue (the pair of labels in either order), even if that event
+was lost to an overflow. The last event is forgotten at each accepted
+``west_sof``. Because pixels that are adjacent in the upper row already share a
+label, a pair has at most one label to merge that its left pair has not
+already offered, so the labeler offers at most one event a pair. The merge engine links the larger
 root under the smaller, so a label's parent is always smaller than the label.
 A new label's merge-table word is written as a root when the label is allocated,
 so no word left from an earlier frame, a scan load or power-up is read as a link.
@@ -129,9 +139,37 @@ Component records
 Each label has a record of its pixel count (10 bits), x sum (20 bits), y sum (20
 bits) and peak height (14 bits). A run is a sequence of accepted pairs of one
 row in which each pair touches its left pair. A run's pixels are summed and
-written into its label's record when the run ends. When a count reaches 1,023
-the component is oversize. The ``oversize`` flag is then set for the frame, and
-that tip's ``x`` and ``y`` are undefined.
+written into its label's record when the run ends. Counts saturate at 1,023,
+sums wrap modulo 2^20 and peaks are maxima, in runs, records and the fold at
+extraction alike. When a count reaches 1,023 the component is oversize. The
+``oversize`` flag is then set for the frame, and that tip's ``x`` and ``y``
+carry no meaning (they are computed from the wrapped sums and limited to
+1,023).
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - west input registers
+   * - 1
+     - pixel and row counters, format checks, previous-row read of word
+       ``p + 2``
+   * - 2
+     - tip flags and the upper window
+   * - 3
+     - label decision (the one-cycle recurrence), previous-row write, root
+       write, merge event, run accumulation
+   * - 4
+     - launch register towards the east edge
+   * - 5
+     - crossing register near the die center
+   * - 6
+     - east output registers
 
 Pass-through
 ~~~~~~~~~~~~
@@ -140,7 +178,8 @@ Every accepted pair leaves on the east port exactly 6 cycles after it was
 sampled at the west pins, whatever the gaps in ``west_valid``: a pair sampled
 at the rising edge ``n`` is on the east pins after edge ``n + 6``.
 ``east_valid``, ``east_sof``, ``east_sol`` and ``east_height`` repeat the west
-signals. ``east_tip`` gives the two tip flags and ``east_label`` the pair's
+signals. Pairs already past stage 3 when a format fault is found keep their
+labels, and the faulting pair and all later pairs of the frame carry label 0. ``east_tip`` gives the two tip flags and ``east_label`` the pair's
 label, 0 for a pair without a label. In an invalid or dropped frame the tip
 flags stay as computed and ``east_label`` is 0. While the core is unconfigured
 the tip flags are 0. In cycles without ``east_valid``, ``east_height``,
@@ -149,8 +188,11 @@ the tip flags are 0. In cycles without ``east_valid``, ``east_height``,
 Extraction
 ~~~~~~~~~~
 
-Extraction starts when the window end has left the labeler and the merge queue
-is empty and the merge engine idle. It walks the labels from the highest
+Extraction starts in the first cycle in which the window end has left the
+labeler (its last record written and its events queued) and the merge queue is
+empty with the merge engine idle. The limits, the flags and the label count are
+copied into the result registers then. A frame with no labels gives a report
+with a tip count of 0 and a body center of (0, 0). It walks the labels from the highest
 allocated down to 0. A label whose parent is another label adds its record into
 its parent's record (counts saturating at 1,023, peaks by maximum). A label that
 is its own parent is a root. Because parents are smaller than their children, a
@@ -166,7 +208,8 @@ coordinates ``(cx2, cy2) = (x_min_tip + x_max_tip, y_min_tip + y_max_tip)``.
 Extraction also keeps eight extreme tips, each the first tip in tip order that
 reaches the extreme: smallest x, largest x, smallest y, largest y, smallest
 ``x + y``, largest ``x + y``, smallest ``x - y``, largest ``x - y``. These are
-extreme slots 0 to 7.
+extreme slots 0 to 7. The first tip fills every slot, and a later tip replaces a
+slot only when it lies strictly beyond it.
 
 Tip store
 ~~~~~~~~~
@@ -233,9 +276,10 @@ Swap. Otherwise the entering tip ``E`` replaces one vertex. With
 tip index. ``E`` takes the leaving vertex's slot. The new triangle contains the
 body center and has a non-zero area.
 
-Pass limit. A pass is one plane solved and evaluated. If the 16th plane still
-has a tip below it, the search stops with status 4 (not converged) and the
-16th plane is reported.
+Pass limit. A pass is one plane solved and evaluated. A plane that fails the
+scale test is not evaluated and does not count. If the 16th plane still has a
+tip below it, the search stops with status 4 (not converged) and the 16th plane
+is reported, or with status 3 if that plane has ``s > 0``.
 
 Lift and coplanarity. With the reported plane at ``s = 0`` the lift of a tip is
 ``floor((q + 64) / 128)``, which is ``F / 2^14`` rounded half up, saturated to
@@ -267,11 +311,15 @@ Status and verdict
      - not converged after 16 passes
      - yes
 
+Status 2 cannot occur with the body center defined above, because the center
+of the bounding box lies inside the hull of the tips that touch the box, which
+are extreme slots 0 to 3. It stays defined for completeness.
+
 A verdict is given only with status 0 and none of the flags
-``label_exhausted``, ``merge_overflow`` or ``oversize``. A tip fails when its
-lift exceeds the lift limit. The part passes when the coplanarity does not
+``label_exhausted``, ``merge_overflow`` or ``oversize``. Both limits are unsigned. A tip fails when its
+signed lift exceeds the lift limit, so a negative lift never fails. The part passes when the coplanarity does not
 exceed the coplanarity limit and no tip fails. Where no plane is reported,
-lifts and the coplanarity read 0.
+lifts, the coplanarity and the vertex bits read 0.
 
 Report
 ~~~~~~
@@ -297,8 +345,9 @@ A frame that is dropped has no report and adds one to ``frames_dropped``
    * - Cause
      - Detected at
      - Status bit
-   * - ``west_sof`` less than ``G_min`` cycles after the previous window end, or
-       while the previous frame's merge drain or extraction runs
+   * - ``west_sof`` less than ``G_min`` cycles after the previous window end
+       (both as sampled at the west pins), or while the previous frame's merge
+       drain or extraction runs
      - the new frame's ``west_sof``
      - ``drop_early``
    * - row 0 longer than 512 pairs
@@ -311,8 +360,10 @@ A frame that is dropped has no report and adds one to ``frames_dropped``
    * - ``west_sof`` before the window end
      - that ``west_sof``
      - ``drop_open``
-   * - window end less than ``W_min`` cycles after the previous frame's window
-       end, or the banks still held by the previous report
+   * - window end less than ``W_min`` cycles after the previous window end
+       (every window end counts, also that of a frame dropped later, and the
+       first after a core reset is never too soon), or the banks still held by
+       the previous report at the start of extraction
      - the start of extraction
      - ``drop_busy``
    * - core unconfigured
@@ -323,7 +374,11 @@ After a format fault (``drop_long``, ``drop_length``, ``drop_open`` on the
 interrupted frame) labeling stops until the next ``west_sof``, the merge queue
 is emptied, and the pass-through continues at its latency with label 0. A
 ``west_sof`` that ends an open window starts a new frame, which is judged by
-the same rules. Format checks end at the window end.
+the same rules. Format checks end at the window end. Where one ``west_sof``
+both ends a short row and opens no valid window, ``drop_length`` is counted
+and not ``drop_open``. A frame that starts unconfigured is counted under
+``drop_unconfigured`` and not ``drop_early``. The interrupted frame and the new
+frame are counted separately, also when both are found at one ``west_sof``.
 
 Frame timing limits
 ~~~~~~~~~~~~~~~~~~~
@@ -352,7 +407,8 @@ apply to both legal values of ``LANES``.
      - 16 passes of ``512 / LANES + 80`` cycles and up to 196 cycles to choose
        the start triangle
    * - report with ``rpt_ready`` held high
-     - ``2 + 2 T + 16`` for ``T`` tips, 1,042 at most
+     - ``2 + 2 T + 16`` for ``T`` tips, 1,042 at most (``2 + 2 T + 5``
+       as built)
      - one word a cycle
    * - ``W_min``, window end to window end, ``LANES`` = 8
      - 5,400

@@ -1,6 +1,6 @@
 package cpl_pkg;
 
-  parameter int LANES = 8;
+  parameter int LANES = 4;
 
   // frame spacing in core_clk cycles
   parameter int G_MIN = 2048;

@@ -1,0 +1,124 @@
+DESIGN ?= nalanda_cpl
+FLOW_DIR ?= build/flow
+NUM_THREADS ?= 4
+DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PARAMS ?=
+
+# LANES=4 synthesizes a run-time copy of the package with that lane count
+ifdef LANES
+LANES_PACKAGE := $(FLOW_DIR)/src/cpl_pkg.sv
+DESIGN_FILES := $(patsubst rtl/cpl_pkg.sv,$(LANES_PACKAGE),$(DESIGN_FILES))
+endif
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+export FLOW_DIR NUM_THREADS
+export FLOW_DESIGN := $(DESIGN)
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
+RUN := flow/run.sh $(FLOW_DIR)
+STAMP := flow/stamp.sh
+STAMPS := $(FLOW_DIR)/stamps
+
+SETUP := flow/kit.tcl flow/common.tcl flow/$(DESIGN)/setup.tcl
+SDC := $(wildcard constraints/$(DESIGN).*.sdc)
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null | head -1)
+YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
+
+.PHONY: all synth synth-count floorplan place cts groute route final ci-flow ci-checks \
+        check-floorplan check-floorplan-bad clean FORCE
+
+all: final
+
+# stages
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+groute: $(FLOW_DIR)/5_groute.odb
+route: $(FLOW_DIR)/5_route.odb
+final: $(FLOW_DIR)/6_final.gds
+
+synth-count: $(FLOW_DIR)/1_synth.v
+	@cat $(FLOW_DIR)/reports/synth_cells_by_unit.txt
+
+$(STAMPS)/synth: FORCE | $(LANES_PACKAGE)
+	@$(STAMP) $@ $(DESIGN_FILES) flow/synth.tcl flow/unit_count.py flow/kit.tcl flow/$(DESIGN)/setup.tcl -- "$(PARAMS)" "$(YOSYS_VERSION)"
+
+$(LANES_PACKAGE): rtl/cpl_pkg.sv
+	mkdir -p $(@D)
+	sed -E 's/(parameter int LANES = )[0-9]+/\1$(LANES)/' $< > $@
+	grep -q 'parameter int LANES = $(LANES);' $@
+
+$(FLOW_DIR)/1_synth.v: $(STAMPS)/synth
+	FLOW_OUT=$(FLOW_DIR) FLOW_FILES="$(DESIGN_FILES)" FLOW_PARAMS="$(PARAMS)" $(RUN) 1_synth yosys -c flow/synth.tcl
+	python3 flow/unit_count.py $(FLOW_DIR)/reports/synth_stat_units.json $(FLOW_DIR)/reports/synth_cells_by_unit.txt \
+	  $(DESIGN) $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib > /dev/null
+
+$(STAMPS)/floorplan: FORCE | $(FLOW_DIR)/1_synth.v
+	@$(STAMP) $@ $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/scan.tcl flow/$(DESIGN)/outline.tcl \
+	  flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)"
+
+$(FLOW_DIR)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(RUN) 2_floorplan $(OPENROAD) flow/floorplan.tcl
+
+$(STAMPS)/place: FORCE | $(FLOW_DIR)/2_floorplan.odb
+	@$(STAMP) $@ $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/scan.tcl $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)"
+
+$(FLOW_DIR)/3_place.odb: $(STAMPS)/place
+	$(RUN) 3_place $(OPENROAD) flow/place.tcl
+
+$(STAMPS)/cts: FORCE | $(FLOW_DIR)/3_place.odb
+	@$(STAMP) $@ $(FLOW_DIR)/3_place.odb flow/cts.tcl $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)"
+
+$(FLOW_DIR)/4_cts.odb: $(STAMPS)/cts
+	$(RUN) 4_cts $(OPENROAD) flow/cts.tcl
+
+$(STAMPS)/groute: FORCE | $(FLOW_DIR)/4_cts.odb
+	@$(STAMP) $@ $(FLOW_DIR)/4_cts.odb flow/groute.tcl $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)"
+
+$(FLOW_DIR)/5_groute.odb: $(STAMPS)/groute
+	$(RUN) 5_groute $(OPENROAD) flow/groute.tcl
+
+$(STAMPS)/route: FORCE | $(FLOW_DIR)/5_groute.odb
+	@$(STAMP) $@ $(FLOW_DIR)/5_groute.odb flow/route.tcl $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)"
+
+$(FLOW_DIR)/5_route.odb: $(STAMPS)/route
+	$(RUN) 5_route $(OPENROAD) flow/route.tcl
+
+$(STAMPS)/final: FORCE | $(FLOW_DIR)/5_route.odb
+	@$(STAMP) $@ $(FLOW_DIR)/5_route.odb flow/final.tcl flow/gds.py $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)"
+
+$(FLOW_DIR)/6_final.gds: $(STAMPS)/final
+	$(RUN) 6_final $(OPENROAD) flow/final.tcl
+	$(RUN) 6_gds $(PYTHON_EXE) flow/gds.py $(FLOW_DIR)
+
+# checks
+ci-flow: $(FLOW_DIR)/3_place.odb
+	$(MAKE) --no-print-directory ci-checks check-floorplan check-floorplan-bad
+
+ci-checks:
+	for mode in func shift flow; do \
+	  FLOW_MODE=$$mode $(RUN) ci_$$mode $(OPENROAD) flow/ci_checks.tcl; \
+	done
+
+check-floorplan: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/3_place.odb
+	CHECK_DATABASE=$(FLOW_DIR)/2_floorplan.odb $(RUN) check_floorplan_2 $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DATABASE=$(FLOW_DIR)/3_place.odb $(RUN) check_floorplan_3 $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-bad: $(FLOW_DIR)/2_floorplan.odb
+	mkdir -p $(FLOW_DIR)/logs
+	for case in tests/cases/floorplan_bad/*.tcl; do \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  if CHECK_APPLY=$$case CHECK_DATABASE=$(FLOW_DIR)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	      > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1; then \
+	    echo "check_floorplan passed $$case, which must fail"; exit 1; \
+	  fi; \
+	  grep -q -- "$$expected" $(FLOW_DIR)/logs/check_floorplan_bad.log || \
+	    { echo "check_floorplan failed $$case without '$$expected'"; exit 1; }; \
+	  echo "check_floorplan fails $$case as expected: $$expected"; \
+	done
+
+clean:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,18 @@
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+set_max_fanout 8 [current_design]
+set_max_transition 1.5 [current_design]

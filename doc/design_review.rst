@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. A second set of cases (R-1 to R-6) came from a later reading of the
+plan and the requirements. Each row gives the failing case, its severity, the
+fix in the specification and the test or run that covers it. Bench runs are
+named as in ``design.json`` and run by ``signoff run signoff/nalanda_cpl.toml
+--only bench``. Case files are in ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - Merge-table words marked only by a frame parity bit are read as live
+       links in a later frame, so two tips are reported as one. After power-up
+       random parents can be larger than their child, and a root search loops.
+     - fatal
+     - Each new label's word is written as a root when the label is
+       allocated. There is no parity bit.
+     - ``dr1_stale_links`` case in run ``test=labeling``; run
+       ``test=reset_random`` (random SRAM contents at start); assertion in
+       ``cpl_merge`` that a root search visits at most 512 words
+   * - DR-2
+     - On symmetric parts (QFP-44 saddle, aligned grids) no vertex or more
+       than one can leave under a strict containment test, so the search
+       alternates for 16 passes.
+     - serious
+     - Barycentric ratio test with ties to the lowest tip index, exact
+       containment with the edge counted inside, start triangle from eight
+       extreme tips.
+     - ``dr2_qfp44_saddle``, ``dr2_twist_4x4`` and ``dr2_grid_*`` cases in run
+       ``test=search``; brute-force cross-check of 300 grids in
+       ``model/test_model.py``
+   * - DR-3
+     - Frames with fewer than three tips, a collinear SIP-8 and an SIP-8 with
+       alternating centroid rows were reported with a verdict.
+     - serious
+     - Status 1, 2 and 3 without a verdict; gradients checked against twice
+       the determinant before dividing.
+     - ``dr3_*`` cases in run ``test=search``
+   * - DR-4
+     - Limits taken at the next start of frame reach the previous frame's
+       search. A core-only reset loses the configuration while the ring still
+       reads back the programmed values.
+     - serious
+     - All settings latched at ``west_sof``, limits copied into the result at
+       extraction. After a core-only reset the ring repeats the transfer from
+       its holding registers.
+     - ``dr4_limit_change`` case in run ``test=config``; run
+       ``test=reset_core``
+   * - DR-5
+     - A window beyond the last row, a row of 1,100 pixels and rows of unequal
+       length were neither detected nor counted.
+     - serious
+     - 11-bit pixel counter, format faults drop the frame under their own
+       status bits and labeling stops to the next start of frame.
+     - ``dr5_*`` cases in run ``test=format``
+   * - DR-6
+     - Lane channels of 140 um under the tip banks reach 85 to 120% density.
+     - serious
+     - 20 um halos and channels that extend west of each bank until the lane
+       pair is at 65% density or less.
+     - floorplan and global placement; ``scripts/check_floorplan.tcl`` reports
+       the density of each lane region; ``signoff run --early``
+   * - DR-7
+     - Words 0 and 1 of a row are never read for the next row, so one
+       component of a 16-pixel-row frame is reported as three tips.
+     - moderate
+     - The stage-3 words of pairs 0 and 1 are kept in registers.
+     - ``dr7_first_words`` cases (first frame after reset, and after 1,024 to
+       16 pixel rows) in run ``test=labeling``
+   * - DR-8
+     - The frame rule bounded the frame length, not the spacing of window
+       ends, so legal frames were dropped while the banks were held.
+     - moderate
+     - ``W_min`` between window ends, derived for each ``LANES`` value, and an
+       exact spacing test at extraction.
+     - ``dr8_spacing`` cases (at ``W_min`` and one cycle under) in run
+       ``test=spacing``
+   * - DR-9
+     - A 512-label comb and a leftward staircase closing in the last row
+       overran the frame gap.
+     - moderate
+     - Path halving in finds, ``G_min`` derived from the drain and
+       extraction bounds.
+     - ``dr9_comb`` and ``dr9_staircase`` cases at ``G_min`` in run
+       ``test=spacing``
+   * - R-1
+     - A steep intermediate plane (tips A, B, D, E, F of the case) needs
+       gradients outside Q1.14, so the search stopped with a range status
+       although the seating plane AEF is flat.
+     - serious
+     - Intermediate planes are scaled by ``2^-s`` (``s`` up to 7); the range
+       status applies to the final plane.
+     - ``r1_steep_plane`` case in run ``test=search``; ``model/test_model.py``
+   * - R-2
+     - Label words beyond the current row length, left by a longer row of an
+       earlier frame or by power-up, pass the parity test and join an
+       unrelated label.
+     - serious
+     - From row 1 on, upper words at or beyond ``L0`` read as background.
+     - ``r2_stale_words`` case in run ``test=labeling``
+   * - R-3
+     - A configuration update during a frame split its settings between two
+       frames, so a failing part could pass.
+     - serious
+     - All settings are latched together at ``west_sof``.
+     - ``r3_split_update`` case in run ``test=config``
+   * - R-4
+     - Repeated identical merge events from one wide run overflow the merge
+       queue on ordinary tip shapes.
+     - serious
+     - An event equal to the last one pushed is not pushed.
+     - ``r4_merge_storm`` case in run ``test=labeling``
+   * - R-5
+     - A ring reset during a transfer cleared the holding registers while the
+       core was loading them; after power-up the ring sent its reset values as
+       a valid configuration.
+     - serious
+     - Holding registers are outside the ring reset; a written flag gates
+       every transfer.
+     - run ``test=reset_ring`` (reset in each cycle of a transfer)
+   * - R-6
+     - An update that met a busy handshake was lost without notice.
+     - moderate
+     - ``update_refused`` is captured by the same update; the host repeats it.
+     - run ``test=config`` (update during a transfer and during core reset)

@@ -1,0 +1,29 @@
+source flow/common.tcl
+
+set ::clock_tree_built 1
+flow_load $flow_dir/4_cts.odb
+
+set_routing_layers -signal $route_layer_signal_min-$route_layer_max -clock $route_layer_signal_min-$route_layer_max
+dict for {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_groute.congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+flow_report_timing 5_groute_before_repair
+
+# long nets read worse with routed parasitics than with placement's estimate
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $repair_setup_margin -max_utilization $repair_max_utilisation
+repair_timing -hold -hold_margin $repair_hold_margin -max_utilization $repair_max_utilisation
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_groute.congestion_repaired.rpt
+
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_ratio_margin
+check_antennas -report_file $reports/5_groute.antennas.txt
+global_connect
+
+estimate_parasitics -global_routing
+flow_report_timing 5_groute
+flow_save 5_groute

@@ -1,0 +1,16 @@
+source flow/common.tcl
+
+set ::clock_tree_built 1
+flow_load $flow_dir/5_groute.odb
+
+# fill before the router, so that it sees the cells; no decap cells (IHP M1.b)
+set_routing_layers -signal $route_layer_signal_min-$route_layer_max -clock $route_layer_signal_min-$route_layer_max
+filler_placement $kit_fill_cells
+global_connect
+check_placement -verbose
+
+detailed_route -bottom_routing_layer $route_layer_min -top_routing_layer $route_layer_max \
+  -output_drc $reports/5_route.drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/5_route.antennas.txt
+
+flow_save 5_route

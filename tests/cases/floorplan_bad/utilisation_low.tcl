@@ -1,0 +1,2 @@
+# expect: utilisation
+set floorplan_utilisation 0.60
