@@ -141,7 +141,8 @@ bits) and peak height (14 bits). A run is a sequence of accepted pairs of one
 row in which each pair touches its left pair. A run's pixels are summed and
 written into its label's record when the run ends. Counts saturate at 1,023,
 sums wrap modulo 2^20 and peaks are maxima, in runs, records and the fold at
-extraction alike. When a count reaches 1,023 the component is oversize. The
+extraction alike. When the folded count of a component reaches 1,023 the component is
+oversize, also when no single label's record reaches it. The
 ``oversize`` flag is then set for the frame, and that tip's ``x`` and ``y``
 carry no meaning (they are computed from the wrapped sums and limited to
 1,023).
@@ -180,8 +181,12 @@ at the rising edge ``n`` is on the east pins after edge ``n + 6``.
 ``east_valid``, ``east_sof``, ``east_sol`` and ``east_height`` repeat the west
 signals. Pairs already past stage 3 when a format fault is found keep their
 labels, and the faulting pair and all later pairs of the frame carry label 0. ``east_tip`` gives the two tip flags and ``east_label`` the pair's
-label, 0 for a pair without a label. In an invalid or dropped frame the tip
-flags stay as computed and ``east_label`` is 0. While the core is unconfigured
+label, 0 for a pair without a label. In a frame dropped at its ``west_sof``
+(early or unconfigured) ``east_label`` is 0 throughout. In a frame with a
+format fault the tip flags stay as computed and ``east_label`` is 0 from the
+faulting pair on. A frame dropped later (``drop_open`` on the interrupted
+frame, ``drop_busy``) carries its labels, since the drop is decided after its
+pairs have left. While the core is unconfigured
 the tip flags are 0. In cycles without ``east_valid``, ``east_height``,
 ``east_tip``, ``east_label``, ``east_sof`` and ``east_sol`` are 0.
 
@@ -310,6 +315,15 @@ Status and verdict
    * - 4
      - not converged after 16 passes
      - yes
+
+With three tips or more and an oversize component, the status, passes, lifts,
+coplanarity and vertex bits follow from undefined positions and carry no
+meaning, and no verdict is given.
+
+Two known limits of these rules remain. When the body center lies on an edge
+shared by two lower facets, the search can end on the steeper one with
+``s > 0`` and give status 3 for a good part. When all eight extreme slots fall
+on two tips of a set that is not collinear, the status is 1.
 
 Status 2 cannot occur with the body center defined above, because the center
 of the bounding box lies inside the hull of the tips that touch the box, which

@@ -8,12 +8,18 @@ gds = "build/flow/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+# the kit's own views; the flow platform's copy states the 64x64 output limit in farads
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+# the kit's own views; the flow platform's copy states the 64x64 output limit in farads
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+# the kit's own views; the flow platform's copy states the 64x64 output limit in farads
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[mode]]
 name = "func"
@@ -28,3 +34,26 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties the scan outputs low"
+
+# test_mode bypasses the reset synchronizers, so the tester drives reset directly
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed and the tester holds reset steady while the clocks run"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the two-stage reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_request", "u_config_cdc.config_acknowledge", "u_config_cdc.status_request", "u_ring.status_acknowledge"]
+reason = "request and acknowledge of the two four-phase handshakes, one bit each through cpl_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_holding", "u_config_cdc.status_data"]
+reason = "held handshake data, loaded only while the handshake is idle and stable until the acknowledge returns"
