@@ -34,8 +34,9 @@ module cpl_ring
   logic         repeat_transfer;
 
   // handshake synchronisers
-  // the acknowledge reads busy out of reset, so no update is accepted
-  // before the core's real acknowledge has been seen low
+  // the acknowledge reads busy in reset, so no update is accepted before the
+  // core's real acknowledge has been seen low, and an update during a ring
+  // reset cannot copy the cleared chain into the holding registers
   cpl_sync #(.RESET_VALUE(1'b1)) u_sync_acknowledge (
     .clk   (clk),
     .rst_n (rst_n),
@@ -51,9 +52,10 @@ module cpl_ring
   );
 
   // update decode
-  // the handshake counts as idle only after the acknowledge has read low on
-  // two edges, which keeps the holding registers still for a full ring cycle
-  // after a core reset may have sampled the falling request
+  // the handshake counts as idle only once the acknowledge has read low on two
+  // edges; a core reset can leave the core loading from a request that has
+  // just fallen, and the extra cycle keeps the holding registers still until
+  // that load is done
   assign update              = ring_update && !ring_shift;
   assign idle                = !config_request && !acknowledge_sync && !acknowledge_previous;
   assign accept              = update && idle;
