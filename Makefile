@@ -26,7 +26,7 @@ SDC := $(wildcard constraints/$(DESIGN).*.sdc)
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null | head -1)
 YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
 
-.PHONY: all synth synth-count floorplan place cts groute route final ci-flow ci-checks \
+.PHONY: all synth synth-count floorplan place cts groute route eco final ci-flow ci-checks \
         check-floorplan check-floorplan-bad clean FORCE
 
 all: final
@@ -38,6 +38,7 @@ place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 groute: $(FLOW_DIR)/5_groute.odb
 route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/5_eco.odb
 final: $(FLOW_DIR)/6_final.gds
 
 synth-count: $(FLOW_DIR)/1_synth.v
@@ -87,12 +88,24 @@ $(STAMPS)/route: FORCE | $(FLOW_DIR)/5_groute.odb
 $(FLOW_DIR)/5_route.odb: $(STAMPS)/route
 	$(RUN) 5_route $(OPENROAD) flow/route.tcl
 
-$(STAMPS)/final: FORCE | $(FLOW_DIR)/5_route.odb
-	@$(STAMP) $@ $(FLOW_DIR)/5_route.odb flow/final.tcl flow/gds.py $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)"
+$(STAMPS)/eco: FORCE | $(FLOW_DIR)/5_route.odb
+	@$(STAMP) $@ $(FLOW_DIR)/5_route.odb flow/$(DESIGN)/eco.tcl $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)"
+
+$(FLOW_DIR)/5_eco.odb: $(STAMPS)/eco
+	$(RUN) 5_eco $(OPENROAD) flow/$(DESIGN)/eco.tcl
+
+# ECO=0 takes the routed database to the final stage as it is
+ECO ?= 1
+export FLOW_FINAL_INPUT := $(if $(filter 1,$(ECO)),5_eco,5_route)
+
+$(STAMPS)/final: FORCE | $(FLOW_DIR)/$(FLOW_FINAL_INPUT).odb
+	@$(STAMP) $@ $(FLOW_DIR)/$(FLOW_FINAL_INPUT).odb flow/final.tcl flow/gds.py flow/layout_png.py $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)" "$(FLOW_FINAL_INPUT)"
 
 $(FLOW_DIR)/6_final.gds: $(STAMPS)/final
 	$(RUN) 6_final $(OPENROAD) flow/final.tcl
 	$(RUN) 6_gds $(PYTHON_EXE) flow/gds.py $(FLOW_DIR)
+	$(RUN) 6_picture $(PYTHON_EXE) flow/layout_png.py $(FLOW_DIR)/6_final.gds \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $(FLOW_DIR)/reports/6_final.layout.png
 
 # checks
 ci-flow: $(FLOW_DIR)/3_place.odb
@@ -122,3 +135,18 @@ check-floorplan-bad: $(FLOW_DIR)/2_floorplan.odb
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# verification and continuous integration
+.PHONY: ci model-test bench early
+
+model-test:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j $(NUM_THREADS) --out build/signoff/bench
+
+early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_place.odb -j $(NUM_THREADS)
+
+ci: model-test bench ci-flow early

@@ -37,7 +37,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=spacing",
+      "+test=labeling",
+      "+test=search",
+      "+test=config",
+      "+test=format",
+      "+test=flags",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both +seed=3",
+      "+test=backpressure +seed=5",
+      "+test=random +seed=7"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cpl_model.py",

@@ -46,7 +46,8 @@ module cpl_extract
   output logic [7:0][31:0] extreme_tip,
   output logic [13:0]      result_copl_limit,
   output logic [13:0]      result_lift_limit,
-  output logic [2:0]       result_flags
+  output logic [2:0]       result_flags,
+  output logic             fold_oversize
 );
 
   typedef enum logic [1:0] {
@@ -218,6 +219,9 @@ module cpl_extract
       result_copl_limit <= frame_cfg.copl_limit;
       result_lift_limit <= frame_cfg.lift_limit;
       result_flags <= {flag_oversize, flag_merge_overflow, flag_label_exhausted};
+    end else if (fold_oversize) begin
+      // components that reach the limit only when their labels are folded
+      result_flags[2] <= 1'b1;
     end
   end
 
@@ -334,6 +338,7 @@ module cpl_extract
   end
 
   assign fold_now = walk_valid[3] && walk_fold[3];
+  assign fold_oversize = fold_now && (count_sum >= 11'd1023);
   assign root_now = walk_valid[3] && !walk_fold[3];
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -98,6 +98,7 @@ module nalanda_cpl
   logic        flag_label_exhausted;
   logic        flag_merge_overflow;
   logic        flag_oversize;
+  logic        fold_oversize;
   logic        window_end;
   logic        merge_idle;
 
@@ -195,10 +196,10 @@ module nalanda_cpl
     .drop_open            (drop_open),
     .drop_busy            (drop_busy),
     .drop_unconfigured    (drop_unconfigured),
-    .flags_valid          (window_end),
+    .flags_valid          (window_end | fold_oversize),
     .flag_label_exhausted (flag_label_exhausted),
     .flag_merge_overflow  (flag_merge_overflow),
-    .flag_oversize        (flag_oversize),
+    .flag_oversize        (flag_oversize | fold_oversize),
     .status_request       (status_request),
     .status_data          (status_data),
     .status_acknowledge   (status_acknowledge)
@@ -378,7 +379,8 @@ module nalanda_cpl
     .extreme_tip          (extreme_tip),
     .result_copl_limit    (result_copl_limit),
     .result_lift_limit    (result_lift_limit),
-    .result_flags         (result_flags)
+    .result_flags         (result_flags),
+    .fold_oversize        (fold_oversize)
   );
 
   cpl_tipstore u_tipstore (

@@ -57,3 +57,40 @@ reason = "request and acknowledge of the two four-phase handshakes, one bit each
 scheme = "qualified"
 from = ["u_ring.config_holding", "u_config_cdc.status_data"]
 reason = "held handshake data, loaded only while the handshake is idle and stable until the acknowledge returns"
+
+# scan ports: 40% of the core period each way in func, where they only carry
+# capture data, and of the 40 ns shift period in shift
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.478]
+output_ns = [0.0, 3.478]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["scan_ring_in", "scan_ring_out"]
+modes = ["func"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# the functional budgets also hold at the shift period
+[[timing.port]]
+name = ["west_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["east_*"]
+modes = ["shift"]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = ["rpt_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
