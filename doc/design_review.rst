@@ -6,7 +6,8 @@ through it. A second set of cases (R-1 to R-6) came from a later reading of the
 plan and the requirements. Each row gives the failing case, its severity, the
 fix in the specification and the test or run that covers it. Bench runs are
 named as in ``design.json`` and run by ``signoff run signoff/nalanda_cpl.toml
---only bench``. Case files are in ``tests/cases/``.
+--only bench``. Case files are in ``tests/cases/``. Every listed run passes on
+the RTL at LANES 4, apart from ``test=format``.
 
 .. list-table::
    :header-rows: 1
@@ -24,9 +25,10 @@ named as in ``design.json`` and run by ``signoff run signoff/nalanda_cpl.toml
      - fatal
      - Each new label's word is written as a root when the label is
        allocated. There is no parity bit.
-     - ``dr1_stale_links`` case in run ``test=labeling``; run
-       ``test=reset_random`` (random SRAM contents at start); assertion in
-       ``cpl_merge`` that a root search visits at most 512 words
+     - ``dr1_stale_links`` case in run ``test=labeling``; assertion in
+       ``cpl_merge`` that a root search visits at most 512 words. The bench
+       cannot preload the SRAMs, so random memory contents rest on the gate
+       simulation's random starts, which have not been run yet
    * - DR-2
      - On symmetric parts (QFP-44 saddle, aligned grids) no vertex or more
        than one can leave under a strict containment test, so the search
@@ -35,7 +37,7 @@ named as in ``design.json`` and run by ``signoff run signoff/nalanda_cpl.toml
      - Barycentric ratio test with ties to the lowest tip index, exact
        containment with the edge counted inside, start triangle from eight
        extreme tips.
-     - ``dr2_qfp44_saddle``, ``dr2_twist_4x4`` and ``dr2_grid_*`` cases in run
+     - ``dr2_swap`` case (QFP-44 saddle, twisted 4x4 grid, grids) in run
        ``test=search``; brute-force cross-check of 300 grids in
        ``model/test_model.py``
    * - DR-3
@@ -44,7 +46,7 @@ named as in ``design.json`` and run by ``signoff run signoff/nalanda_cpl.toml
      - serious
      - Status 1, 2 and 3 without a verdict; gradients checked against twice
        the determinant before dividing.
-     - ``dr3_*`` cases in run ``test=search``
+     - ``dr3_degenerate`` case in run ``test=search``
    * - DR-4
      - Limits taken at the next start of frame reach the previous frame's
        search. A core-only reset loses the configuration while the ring still
@@ -53,7 +55,7 @@ named as in ``design.json`` and run by ``signoff run signoff/nalanda_cpl.toml
      - All settings latched at ``west_sof``, limits copied into the result at
        extraction. After a core-only reset the ring repeats the transfer from
        its holding registers.
-     - ``dr4_limit_change`` case in run ``test=config``; run
+     - ``dr4_config_frame`` case in run ``test=config``; run
        ``test=reset_core``
    * - DR-5
      - A window beyond the last row, a row of 1,100 pixels and rows of unequal
@@ -61,7 +63,8 @@ named as in ``design.json`` and run by ``signoff run signoff/nalanda_cpl.toml
      - serious
      - 11-bit pixel counter, format faults drop the frame under their own
        status bits and labeling stops to the next start of frame.
-     - ``dr5_*`` cases in run ``test=format``
+     - ``dr5_format`` case in run ``test=format``, which fails on the frame of
+       1,100-pixel rows and is listed in ``tb/pending``
    * - DR-6
      - Lane channels of 140 um under the tip banks reach 85 to 120% density.
      - serious
@@ -74,24 +77,24 @@ named as in ``design.json`` and run by ``signoff run signoff/nalanda_cpl.toml
        component of a 16-pixel-row frame is reported as three tips.
      - moderate
      - The stage-3 words of pairs 0 and 1 are kept in registers.
-     - ``dr7_first_words`` cases (first frame after reset, and after 1,024 to
-       16 pixel rows) in run ``test=labeling``
+     - ``dr7_first_words`` case and the bench's own first-frame and
+       1,024-to-16-pixel patterns in run ``test=labeling``
    * - DR-8
      - The frame rule bounded the frame length, not the spacing of window
        ends, so legal frames were dropped while the banks were held.
      - moderate
      - ``W_min`` between window ends, derived for each ``LANES`` value, and an
        exact spacing test at extraction.
-     - ``dr8_spacing`` cases (at ``W_min`` and one cycle under) in run
-       ``test=spacing``
+     - ``dr8_spacing_lanes4`` case (at ``W_min`` and one cycle under) in run
+       ``test=spacing``; ``dr8_spacing_lanes8`` for the other lane count
    * - DR-9
      - A 512-label comb and a leftward staircase closing in the last row
        overran the frame gap.
      - moderate
      - Path halving in finds, ``G_min`` derived from the drain and
        extraction bounds.
-     - ``dr9_comb`` and ``dr9_staircase`` cases at ``G_min`` in run
-       ``test=spacing``
+     - ``dr9_gap`` case (comb and staircase at ``G_min`` and one cycle under)
+       in run ``test=spacing``
    * - R-1
      - A steep intermediate plane (tips A, B, D, E, F of the case) needs
        gradients outside Q1.14, so the search stopped with a range status
@@ -99,26 +102,27 @@ named as in ``design.json`` and run by ``signoff run signoff/nalanda_cpl.toml
      - serious
      - Intermediate planes are scaled by ``2^-s`` (``s`` up to 7); the range
        status applies to the final plane.
-     - ``r1_steep_plane`` case in run ``test=search``; ``model/test_model.py``
+     - ``steep_plane`` case (scaled and mirrored) in run ``test=search``; the
+       full-size case in ``model/test_model.py``
    * - R-2
      - Label words beyond the current row length, left by a longer row of an
        earlier frame or by power-up, pass the parity test and join an
        unrelated label.
      - serious
      - From row 1 on, upper words at or beyond ``L0`` read as background.
-     - ``r2_stale_words`` case in run ``test=labeling``
+     - ``stale_row_words`` case in run ``test=labeling``
    * - R-3
      - A configuration update during a frame split its settings between two
        frames, so a failing part could pass.
      - serious
      - All settings are latched together at ``west_sof``.
-     - ``r3_split_update`` case in run ``test=config``
+     - ``config_split`` case in run ``test=config``
    * - R-4
      - Repeated identical merge events from one wide run overflow the merge
        queue on ordinary tip shapes.
      - serious
      - An event equal to the last one pushed is not pushed.
-     - ``r4_merge_storm`` case in run ``test=labeling``
+     - ``merge_storm`` case in run ``test=labeling``
    * - R-5
      - A ring reset during a transfer cleared the holding registers while the
        core was loading them; after power-up the ring sent its reset values as
@@ -126,9 +130,11 @@ named as in ``design.json`` and run by ``signoff run signoff/nalanda_cpl.toml
      - serious
      - Holding registers are outside the ring reset; a written flag gates
        every transfer.
-     - run ``test=reset_ring`` (reset in each cycle of a transfer)
+     - ``ring_reset`` case and the reset sweep over a transfer in run
+       ``test=reset_ring``
    * - R-6
      - An update that met a busy handshake was lost without notice.
      - moderate
      - ``update_refused`` is captured by the same update; the host repeats it.
-     - run ``test=config`` (update during a transfer and during core reset)
+     - ``update_refused`` case and the bench's update timings after a core
+       reset in run ``test=config``

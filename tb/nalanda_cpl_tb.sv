@@ -6,7 +6,7 @@ module nalanda_cpl_tb;
   localparam int LATENCY  = 6;
   localparam int G_MIN    = 2048;
   localparam int W_MIN    = (LANES == 8) ? 5400 : 6424;
-  localparam int STRIDE   = 520;
+  localparam int STRIDE   = 1024;
   localparam int NEVER    = -1000000;
 
   localparam int C_EARLY = 0, C_LONG = 1, C_LENGTH = 2, C_OPEN = 3, C_BUSY = 4, C_UNCONF = 5;
