@@ -144,7 +144,7 @@ model-test:
 	python3 model/gen_cases.py --check
 
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j $(NUM_THREADS) --out build/signoff/bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/bench
 
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_place.odb -j $(NUM_THREADS)

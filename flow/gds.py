@@ -16,7 +16,7 @@ top_name = views["top"][0]
 # run-time copy of the layer map
 kit_dir = os.path.join(flow_dir, "kit")
 os.makedirs(kit_dir, exist_ok=True)
-layer_map = shutil.copy(views["map"][0], kit_dir)
+layer_map = os.path.abspath(shutil.copy(views["map"][0], kit_dir))
 
 options = kdb.LoadLayoutOptions()
 config = options.lefdef_config

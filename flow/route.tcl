@@ -9,8 +9,9 @@ filler_placement $kit_fill_cells
 global_connect
 check_placement -verbose
 
-detailed_route -bottom_routing_layer $route_layer_min -top_routing_layer $route_layer_max \
-  -output_drc $reports/5_route.drc.rpt -droute_end_iter 64 -verbose 1
+# the router may use Metal1 too
+set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_layer_signal_min-$route_layer_max
+detailed_route -output_drc $reports/5_route.drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $reports/5_route.antennas.txt
 
 flow_save 5_route

@@ -41,4 +41,15 @@ made. Records are in this folder.
      - not routed
      - 715,029 after synthesis
 
-Records: ``trial.rst`` (both rows).
+   * - route-4
+     - 87bfe51
+     - 4
+     - final and GDS
+     - -1.085 (extracted)
+     - -51.91
+     - -0.059
+     - 0
+     - 0 router markers, 16 antenna nets
+     - 884,966 placed
+
+Records: ``trial.rst`` (rows trial-8 and trial-4), ``route.rst`` (route-4).

@@ -1696,6 +1696,22 @@ module nalanda_cpl_tb;
       end
       settle();
       poll_status(1);
+
+      // test mode bypasses the reset synchronizer, so the pass-through runs as
+      // soon as core_rst_n is high again
+      begin
+        settings_t held = core_cfg;
+        test_mode = 1;
+        core_reset(4);
+        idle(10);
+        repeat (20) drive_pair(1'b0, 1'b0, 28'($urandom), -1, 0, K_FREE);
+        idle(20);
+        test_mode = 0;
+        repeat (200) @(posedge ring_clk);
+        expect_config(held, other_cfg(held), "after a core reset in test mode");
+      end
+      settle();
+      poll_status(1);
     endtask
 
     static task test_reset_ring();

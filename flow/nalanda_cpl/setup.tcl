@@ -32,6 +32,8 @@ set pdn_macro_pitch 30.0
 set place_density 0.60
 set place_timing_driven 1
 set place_pad 1
+set place_lane_regions 0
+set place_lane_region_type INCLUSIVE
 
 # clock tree
 set cts_cluster_size 8
@@ -48,7 +50,9 @@ set repair_max_utilisation 80
 set route_layer_min Metal1
 set route_layer_signal_min Metal2
 set route_layer_max Metal5
-set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# 0.65 on Metal2 and 0.5 on Metal3 kept overflow through 100 extra global-route
+# iterations at 56k cells, while Metal4 and Metal5 stayed under 20% used
+set route_layer_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.15 Metal5 0.15}
 set route_track_pitch {x 0.48 y 0.42}
 set antenna_ratio_margin 30
 

@@ -8,30 +8,36 @@ plane over up to 512 tips and reports every tip's lift, the coplanarity and a
 verdict on a valid/ready stream. It is one flat IHP SG13G2 block, `nalanda_cpl`,
 at 115 MHz, with eight SRAM macros.
 
-![placed layout](runs/trial_place.png)
+![routed layout, run route-4](runs/route_layout.png)
 
 The design is not signed off. This tree holds the full-size RTL, its
 testbench, reference model and cases, the constraints by mode and the project's
-own Yosys and OpenROAD flow. The flow has been run through placement and clock
-tree synthesis and is being taken to routing; no whole sign-off run has been
-made yet. Open items stand in `signoff/pending` and `tb/pending`.
+own Yosys and OpenROAD flow. The flow has been run to a routed database and a
+GDS (run route-4), which misses setup at the slow corner; no whole sign-off run
+has been made yet. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the runs named in `runs/README.rst`, at the commit given there.
+Figures are from the runs named in `runs/README.rst`, at the commit given there,
+and from `signoff run --only lock,design,bench,coverage,mutants` at the commit
+that carries this README. The timing figures come from the flow's own
+extraction and are not sign-off figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns | placed WNS +0.038 ns, TNS 0 (flow SDC, ideal clocks) | trial, LANES 4 |
+| core clock, slow corner | 8.695 ns | placed WNS +0.038 ns, TNS 0 (flow SDC, ideal clocks); routed WNS -1.085 ns, TNS -51.91 (flow extraction) | trial-4, route-4 |
+| hold, fast corner | met | -0.059 ns routed (flow extraction) | route-4 |
+| global-route overflow | 0 | 0 | trial-4, route-4 |
+| router DRC markers | 0 | 0; 16 antenna nets | route-4 |
 | size | about 32,000 cells | 53,358 cells without ABC buffers (56,281 with) | trial, LANES 4 |
 | LANES | 4 to 8 | 4 (8 gave 68,953 cells) | trial |
-| utilization, cells and macros over core | 47% | 47.0% at the floorplan | trial |
+| utilization, cells and macros over core | 47% | 47.0% at the floorplan, 51.4% routed | trial-4, route-4 |
 | outline | 1.6:1, west to east | core 2,207.5 x 1,379.7 um | trial |
-| pass-through latency | constant, at most 7 cycles | 6 cycles, constant | bench, every run |
+| pass-through latency | constant, at most 7 cycles | 6 cycles, constant (RTL) | bench, every run |
+| coverage, lines and branches | 90% | passes | `signoff --only coverage` |
 | pixel rate | 2 pixels a cycle | 2.0 | bench, workload |
 | frames dropped in the workload | 0 | 0 | bench, workload |
 | search of 512 tips, 16 passes | 16 x 512 / LANES + 1,476 cycles | 3,640 cycles measured at the ports, which include extraction (see pending) | bench, workload |
-| hold, fast corner | met | not yet measured on a routed database | |
 | static IR drop | 3% per rail | not yet measured | |
 
 The cell count is 1.67 times the planned 32,000 at the smallest legal lane
@@ -69,7 +75,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model tests and the case-file check, `signoff run --only
-lock,design,bench`, the flow through placement with its checks (unconstrained
+lock,design,bench,coverage,mutants`, the flow through placement with its checks (unconstrained
 endpoints, unmatched constraints, macro legality, supply connections), the
 floorplan and scan target check and its bad cases, and `signoff run --early`
 on the placed database.
