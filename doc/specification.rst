@@ -460,7 +460,10 @@ when the ring sees both low. A new configuration takes effect at the next
 
 The core's status (``frames_dropped``, ``configured`` and the sticky bits)
 crosses to the ring continuously through a second four-phase handshake, so a
-snapshot is at most a few ring cycles old.
+snapshot is at most about 9 ring cycles old. After a core reset the core sends
+no status for 256 core cycles (about 2.2 us), so that a request cut by the reset
+has settled, and the ring's repeat of the transfer follows the first two
+snapshots after that, within about 100 ring cycles of the reset.
 
 Resets
 ------
