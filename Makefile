@@ -1,6 +1,6 @@
 DESIGN ?= nalanda_cpl
 FLOW_DIR ?= build/flow
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 PARAMS ?=
 

@@ -12,7 +12,7 @@ module cpl_lane (
   input  logic               tip_valid,
   input  logic [31:0]        tip_word,
 
-  // q + 64 = floor((F + 8192) / 128), two cycles later
+  // q + 64 = floor((F + 8192) / 128), three cycles later
   output logic               q_valid,
   output logic signed [22:0] q_biased
 );
@@ -49,6 +49,8 @@ module cpl_lane (
   logic signed [29:0] neg_c;
   logic [2:0]         scale;
 
+  logic               word_valid;
+  logic [31:0]        word;
   logic [9:0]          tip_x;
   logic [9:0]          tip_y;
   logic signed [11:0]  tip_z;
@@ -67,9 +69,15 @@ module cpl_lane (
     scale <= coef_scale;
   end
 
-  assign tip_x = tip_word[9:0];
-  assign tip_y = tip_word[19:10];
-  assign tip_z = tip_word[31:20];
+  // stage 0: the tip word is registered beside the lane, so the read bus from
+  // the tip store has a cycle of its own
+  always_ff @(posedge clk) begin
+    word <= tip_word;
+  end
+
+  assign tip_x = word[9:0];
+  assign tip_y = word[19:10];
+  assign tip_z = word[31:20];
 
   // z 2^(14-s), sign-extended
   assign z_term = WIDTH'(signed'(tip_z)) << (5'd14 - {2'b00, scale});
@@ -118,10 +126,12 @@ module cpl_lane (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      word_valid <= 1'b0;
       sum_valid <= 1'b0;
       q_valid <= 1'b0;
     end else begin
-      sum_valid <= tip_valid;
+      word_valid <= tip_valid;
+      sum_valid <= word_valid;
       q_valid <= sum_valid;
     end
   end

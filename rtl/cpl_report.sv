@@ -61,7 +61,7 @@ module cpl_report (
   logic                issue;
   logic                pop;
   logic [2:0]          data_valid;
-  logic [1:0]          lift_valid;
+  logic [2:0]          lift_valid;
   logic [3:0][2:0]     data_slot;
 
   logic [31:0]         tip_fifo [DEPTH];
@@ -111,7 +111,7 @@ module cpl_report (
       end
       outstanding <= outstanding + 3'(issue) - 3'(pop && (phase == TIP_B));
       data_valid <= {data_valid[1:0], report_rd_en};
-      lift_valid <= {lift_valid[0], report_lane_valid};
+      lift_valid <= {lift_valid[1:0], report_lane_valid};
     end
   end
 
@@ -143,13 +143,13 @@ module cpl_report (
         tip_read <= tip_read + 1'b1;
       end
       tip_level <= tip_level + 3'(report_lane_valid) - 3'(pop && (phase == TIP_A));
-      if (lift_valid[1]) begin
+      if (lift_valid[2]) begin
         lift_write <= lift_write + 1'b1;
       end
       if (pop && (phase == TIP_B)) begin
         lift_read <= lift_read + 1'b1;
       end
-      lift_level <= lift_level + 3'(lift_valid[1]) - 3'(pop && (phase == TIP_B));
+      lift_level <= lift_level + 3'(lift_valid[2]) - 3'(pop && (phase == TIP_B));
     end
   end
 
@@ -157,7 +157,7 @@ module cpl_report (
     if (report_lane_valid) begin
       tip_fifo[tip_write] <= report_lane_tip;
     end
-    if (lift_valid[1]) begin
+    if (lift_valid[2]) begin
       lift_fifo[lift_write] <= lift;
     end
   end

@@ -131,7 +131,7 @@ module cpl_search
   logic [1:0]          data_half;
   logic [1:0]          data_last;
   logic [5:0]          data_addr [2];
-  logic [1:0]          lane_last;
+  logic [2:0]          lane_last;
   logic                lane_enable;
   logic [LANES-1:0]    lane_clk;
   logic [LANES-1:0]    lane_tip_valid;
@@ -463,7 +463,7 @@ module cpl_search
     end else begin
       data_stream <= {data_stream[0], read_stream};
       data_last <= {data_last[0], read_stream && read_last};
-      lane_last <= {lane_last[0], data_last[1]};
+      lane_last <= {lane_last[1:0], data_last[1]};
     end
   end
 
@@ -525,7 +525,7 @@ module cpl_search
     .clear         (reduce_clear),
     .lane_valid    (lane_q_valid & {LANES{!report_lane_active}}),
     .lane_q        (lane_q),
-    .lane_last     (lane_last[1]),
+    .lane_last     (lane_last[2]),
     .done          (reduce_done),
     .below         (below),
     .min_index     (min_index),

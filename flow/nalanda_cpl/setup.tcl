@@ -1,5 +1,5 @@
 set design_top nalanda_cpl
-set thread_count 4
+set thread_count 8
 
 # synthesis: the top's children and these modules are counted apart
 set synth_units {cpl_lane cpl_solver cpl_reduce}
@@ -55,6 +55,7 @@ set route_layer_max Metal5
 set route_layer_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.15 Metal5 0.15}
 set route_track_pitch {x 0.48 y 0.42}
 set antenna_ratio_margin 30
+set antenna_route_rounds 2
 
 # scan
 set scan_chains {
