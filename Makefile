@@ -59,7 +59,7 @@ $(FLOW_DIR)/1_synth.v: $(STAMPS)/synth
 
 $(STAMPS)/floorplan: FORCE | $(FLOW_DIR)/1_synth.v
 	@$(STAMP) $@ $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/scan.tcl flow/$(DESIGN)/outline.tcl \
-	  flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)"
+	  flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl flow/$(DESIGN)/pin_order.txt $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)"
 
 $(FLOW_DIR)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(RUN) 2_floorplan $(OPENROAD) flow/floorplan.tcl

@@ -167,6 +167,20 @@ registers.
 In the RTL ``scan_out`` and ``scan_ring_out`` are tied low, since the chains are
 stitched in the layout.
 
+Pin order
+~~~~~~~~~
+
+The pins of each edge stand in one group, in the order of
+``flow/nalanda_cpl/pin_order.txt``: from south to north on the west and east
+edges and from west to east on the north edge, one routing pitch apart. On the
+west edge ``west_valid``, ``west_sof`` and ``west_sol`` come first, then
+``west_height[0]`` to ``west_height[27]``. The east edge repeats that order for
+the pass-through, followed by ``east_tip``, ``east_label`` and the report
+(``rpt_valid``, ``rpt_last``, ``rpt_data[0]`` to ``rpt_data[31]``,
+``rpt_ready``). The north edge runs from ``core_clk`` to ``scan_ring_out`` in
+the order of the port table. The file is the pin order handed to the top
+level, and the floorplan stops on a port that it does not name.
+
 Report words
 ------------
 

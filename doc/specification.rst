@@ -534,6 +534,15 @@ low. In ``shift`` mode both are high. Timing uses 0.26 ns setup and 0.05 ns
 hold uncertainty on every clock in both modes, with 5% derates early and late,
 at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C).
 
+The port registers are those that take a west or report input, or drive an
+east or report output, through logic alone. The clock reaches them at most
+3.0 ns after ``core_clk`` at either corner, and within 0.30 ns of one another
+in each port group (west input, pass-through output, report output, report
+input). An east output must be valid 3.9 ns before the next edge, so an
+insertion delay of 3.0 ns leaves 1.5 ns (8.695 - 3.9 - 0.26 - 3.0) for the
+clock-to-output delay and the wire to the pin. The skew bound lets the top
+level treat each port group as one arrival.
+
 Every register is on a scan chain. Eight chains on ``core_clk`` run from
 ``scan_in[i]`` to ``scan_out[i]`` and one on ``ring_clk`` from ``scan_ring_in``
 to ``scan_ring_out``. No chain mixes clocks, so no lockup latch is needed, and

@@ -7,7 +7,7 @@ set_routing_layers -signal $route_layer_signal_min-$route_layer_max -clock $rout
 dict for {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -congestion_report_file $reports/5_groute.congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_groute.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 flow_report_timing 5_groute_before_repair

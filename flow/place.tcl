@@ -69,6 +69,7 @@ if {$place_lane_regions} {
 
 set arguments [list -density $place_density -pad_left $place_pad -pad_right $place_pad]
 if {$place_timing_driven} { lappend arguments -timing_driven }
+if {$place_routability_driven} { lappend arguments -routability_driven }
 global_placement {*}$arguments
 scan_stitch $scan_chains
 

@@ -32,6 +32,11 @@ if {$failing || $antennas > 0} {
   dict for {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+  # a fresh session has no global routes, and the resizer needs them to estimate
+  # the nets it changes; untouched nets keep their extracted parasitics
+  global_route -congestion_iterations 100
+  estimate_parasitics -global_routing
+  read_spef $flow_dir/5_eco.input.spef
   global_route -start_incremental
   repair_timing -setup -setup_margin $repair_setup_margin -max_utilization $repair_max_utilisation
   repair_timing -hold -hold_margin $repair_hold_margin -max_utilization $repair_max_utilisation

@@ -94,23 +94,28 @@ close $stream
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # pins: west, east below the stack, north between the bands; none south
-proc port_names {patterns} {
-  set names {}
-  foreach bterm [[flow_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName]; break }
-    }
-  }
-  return $names
+# each edge takes its pins in the order of the pin order file, so that the
+# order handed to the top does not change from run to run
+set pin_order {}
+foreach line [split [string trim [exec cat flow/$design/pin_order.txt]] "\n"] {
+  lassign $line edge name
+  if {[[flow_block] findBTerm $name] eq "NULL"} { utl::error FLW 60 "pin_order.txt names $name, which is no port." }
+  dict lappend pin_order $edge $name
 }
+set ordered [concat {*}[dict values $pin_order]]
+foreach bterm [[flow_block] getBTerms] {
+  if {[lsearch -exact $ordered [$bterm getName]] < 0} { utl::error FLW 61 "Port [$bterm getName] is not in pin_order.txt." }
+}
+if {[llength $ordered] != [llength [lsort -unique $ordered]]} { utl::error FLW 62 "pin_order.txt names a port twice." }
+
 set west_low [expr {$south_west_top + $macro_halo}]
 set west_high [expr {$north_west_bottom - $macro_halo}]
-set_io_pin_constraint -pin_names [port_names [dict get $pin_groups west]] -region left:$west_low-$west_high
+set_io_pin_constraint -pin_names [dict get $pin_order west] -region left:$west_low-$west_high -group -order
 set east_high [expr {$stack_bottom - $macro_halo}]
-set_io_pin_constraint -pin_names [port_names [dict get $pin_groups east]] -region right:[expr {$core_y0 + 40}]-$east_high
+set_io_pin_constraint -pin_names [dict get $pin_order east] -region right:[expr {$core_y0 + 40}]-$east_high -group -order
 set north_low [expr {$north_west_east + $macro_halo}]
 set north_high [expr {$bank_x - 2 * $macro_halo}]
-set_io_pin_constraint -pin_names [port_names [dict get $pin_groups north]] -region top:$north_low-$north_high
+set_io_pin_constraint -pin_names [dict get $pin_order north] -region top:$north_low-$north_high -group -order
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_spacing \
   -exclude bottom:*
 

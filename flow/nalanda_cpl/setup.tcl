@@ -31,6 +31,9 @@ set pdn_macro_pitch 30.0
 # placement
 set place_density 0.60
 set place_timing_driven 1
+# the lane cluster at the bank channel mouths overflowed global routing by one
+# track after repair, so placement spreads cells where its congestion estimate is high
+set place_routability_driven 1
 set place_pad 1
 set place_lane_regions 0
 set place_lane_region_type INCLUSIVE
