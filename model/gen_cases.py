@@ -1072,13 +1072,169 @@ banks when the next extraction starts.
     return case
 
 
+def level_z(plane, x, y, lift):
+    """The z that gives a tip at (x, y) exactly this lift over a plane at s = 0."""
+    return lift - ((8192 - plane.c - plane.gx * x - plane.gy * y) >> 14)
+
+
+def step_part(lane):
+    """A right triangle and inner tips, the top one just above a lift step.
+
+    The top tip's F + 8192 lies less than 32 above a multiple of 2^14 and its
+    tip index is lane modulo 4. With gy = 2 modulo 8 and bits 2 and 3 of y
+    set, the gy y products of y bits 2 and 3 both have bit 4 set. The x slope
+    is stepped until such a tip exists. The offset c depends on which vertex
+    the search puts first, so the plane is taken from the search itself.
+    """
+    for rise in range(40):
+        vertices = [(4, 4, 0), (104, 4, rise), (4, 104, -10)]
+        plane = m.search(raster_order(vertices)).plane
+        assert plane.s == 0 and plane.gy % 8 == 2
+        corners = [(2 * v[0], 2 * v[1]) for v in vertices]
+        fill = []
+        for i in range(6):
+            for j in range(6 - i):
+                x, y = 14 + 14 * i, 14 + 14 * j
+                fill.append((x, y, level_z(plane, x, y, 2 + (3 * i + j) % 7)))
+        taken = vertices + fill
+        for y in range(8, 100):
+            if y & 12 != 12:
+                continue
+            for x in range(8, 100):
+                if not m.contains(corners, 2 * x, 2 * y) or x + y > 104:
+                    continue
+                if any(max(abs(x - t[0]), abs(y - t[1])) < 3 for t in taken):
+                    continue
+                if (8192 - plane.c - plane.gx * x - plane.gy * y) % (1 << 14) >= 32:
+                    continue
+                later = sum(1 for t in taken if (t[1], t[0]) > (y, x))
+                if later % 4 != lane:
+                    continue
+                top = (x, y, level_z(plane, x, y, 40))
+                tips = raster_order(taken + [top])
+                found = m.search(tips)
+                lifts = [m.lift_of(q) for q in found.q]
+                assert found.status == m.CONVERGED and found.passes == 1
+                assert found.plane == plane and tips.index(top) == later and lifts[later] == 40
+                assert sorted(lifts)[-2] < 40
+                return tips
+    raise ValueError("no tip just above a lift step for lane %d" % lane)
+
+
+def case_lift_steps():
+    case = CaseFile("lift_steps", """
+Lifts just above a rounding step. In each frame the tip with the largest
+lift, 40, has F + 8192 less than 32 above a multiple of 2^14, so an error of
+32 in its F lowers its lift or the coplanarity to 39. The four frames give
+that tip each tip index modulo 4, and so each of four lanes. The plane has
+gy = 2 modulo 8 and the tip has bits 2 and 3 of y set.
+""")
+    case.ready("high")
+    case.cfg(config(112, 112, copl_limit=40, lift_limit=40))
+    for lane in range(4):
+        case.frame(tips_frame(112, 112, step_part(lane)), 100 if lane == 0 else 7000,
+                   figures=True, note="top tip at an index of %d modulo 4" % lane)
+    return case
+
+
+def slot_part(slot, z):
+    """Tips whose start triangle needs extreme slot 6 or 7, with z of that tip.
+
+    A and B lie on the diagonal and fill slots 0 to 5 and the other of 6 and
+    7, so the first candidates repeat a tip and the start triangle is
+    (0, 1, slot). The slot's tip is not the last tip, and an inner tip comes
+    between it and A in tip order.
+    """
+    a, b = (10, 10), (110, 110)
+    corner, inner = ((70, 30), (65, 45)) if slot == 7 else ((30, 70), (45, 65))
+    tips = raster_order([a + (z - 10,), b + (z + 10,), corner + (z,), inner + (z + 30,)])
+    points = [(t[0], t[1]) for t in tips]
+    slots = m.extremes(points)
+    found = m.search(tips)
+    chosen = tips.index(corner + (z,))
+    assert slots[slot] == chosen and chosen not in slots[:slot] + slots[slot + 1:]
+    assert chosen in found.start and chosen != len(tips) - 1
+    assert found.status == m.CONVERGED
+    return tips
+
+
+def case_extreme_slots():
+    case = CaseFile("extreme_slots", """
+Start triangles on the last extreme slots. Tips A(10,10) and B(110,110) fill
+slots 0 to 5, so the first candidate with three tips is (0, 1, 7), or
+(0, 1, 6) in the mirrored part, and its third tip is taken from that slot.
+Later tips leave the slot unchanged. The heights have bit 10 of z set, once
+for a negative z and once for a positive one.
+""")
+    case.ready("high")
+    case.cfg(config(128, 128, copl_limit=100, lift_limit=100))
+    gap = 100
+    for slot in (7, 6):
+        for z in (-20, 1100):
+            case.frame(tips_frame(128, 128, slot_part(slot, z)), gap, figures=True,
+                       note="third vertex from slot %d, z %d" % (slot, z))
+            gap = 7000
+    return case
+
+
+def case_merge_timing():
+    case = CaseFile("merge_timing", """
+Merge events against the window end and against new labels. A comb of
+teeth in row 0 is joined by a bar in row 1, one merge event every second
+pair. In the first frame the bar's last pair is the window end, so the
+queue still holds events when the window end has left the labeler and
+extraction must wait for the last link. In the second frame the bar is
+followed by a run of pairs that each allocate a new label, so the links
+meet the labeler's root writes on the merge table for 64 cycles.
+""")
+    case.ready("high")
+    frame = m.Frame(128, 4, 0)
+    for k in range(17):
+        frame.pix(4 * k, 0, REFERENCE + 20 + k % 5)
+    frame.rect(0, 1, 65, 1, REFERENCE + 20)
+    case.cfg(config(128, 4, x_max=65, y_max=1))
+    case.frame(frame, 100, note="sixteen events, the last at the window end")
+
+    frame = m.Frame(256, 8, 0)
+    for k in range(16):
+        frame.pix(4 * k, 0, REFERENCE + 20 + k % 5)
+    frame.rect(0, 1, 61, 1, REFERENCE + 20)
+    for p in range(32, 96):
+        frame.pix(2 * p, 1, REFERENCE + 10 + p % 11)
+    for x, y, z in ((20, 6, 15), (120, 5, 30), (240, 7, 25), (250, 2, 12)):
+        frame.pix(x, y, REFERENCE + z)
+    case.cfg(config(256, 8))
+    case.frame(frame, 7000, note="fifteen events, then 64 new labels in a row")
+    return case
+
+
+def case_open_flush():
+    case = CaseFile("open_flush", """
+A west_sof that interrupts an open window in the cycle after the frame's last
+pair. The interrupted frame is one component of 1,280 pixels whose record is
+full and whose last row's run is still open; that run is discarded with the
+frame. The frame that the west_sof starts has three small tips and must not
+be oversize.
+""")
+    case.ready("high")
+    case.cfg(config(64, 40))
+    frame = m.Frame(64, 20, 0)
+    frame.rect(0, 0, 63, 19, REFERENCE + 30)
+    case.frame(frame, 100, expect="open", note="window to row 39 on 20 rows")
+    small = tips_frame(64, 40, raster_order([(5, 3, 20), (60, 10, 25), (30, 36, 22)]))
+    case.frame(small, 0, note="starts in the cycle after the last pair")
+    case.frame(small, 7000)
+    return case
+
+
 BUILDERS = [
     case_workload, case_dr1, case_dr2, case_dr3, case_dr4, case_dr5, case_dr7,
     lambda: case_dr8(8), lambda: case_dr8(4), case_dr9, case_issue_steep,
     case_issue_stale_words, case_issue_split_config, case_issue_merge_storm,
     case_issue_ring_reset, case_issue_refused, case_ties, case_saturation,
     case_exhaustion, case_oversize, case_labeling, case_random_grids,
-    case_backpressure,
+    case_backpressure, case_lift_steps, case_extreme_slots, case_merge_timing,
+    case_open_flush,
 ]
 
 

@@ -335,6 +335,49 @@ class SpecExamples(unittest.TestCase):
         self.assertEqual(words[2][:3], "064")
 
 
+class EdgeCases(unittest.TestCase):
+
+    def test_lift_just_above_a_step(self):
+        from gen_cases import step_part
+        for lane in range(4):
+            tips = step_part(lane)
+            found = m.search(tips)
+            lifts = [m.lift_of(q) for q in found.q]
+            top = lifts.index(max(lifts))
+            x, y, z = tips[top]
+            plane = found.plane
+            f = z * (1 << 14) - plane.c - plane.gx * x - plane.gy * y
+            self.assertEqual(top % 4, lane)
+            self.assertLess((f + 8192) % (1 << 14), 32)
+            self.assertEqual(m.lift_of((f - 32) >> 7), lifts[top] - 1)
+            self.assertEqual(lifts.count(max(lifts)), 1)
+
+    def test_start_triangle_on_slot_7(self):
+        corner = (70, 30, -20)
+        tips = raster_order([(10, 10, -30), (110, 110, -10), corner, (65, 45, 10)])
+        slots = m.extremes([(t[0], t[1]) for t in tips])
+        self.assertEqual(slots[7], tips.index(corner))
+        self.assertNotIn(tips.index(corner), slots[:7])
+        found = m.search(tips)
+        self.assertEqual(found.start, (slots[0], slots[1], slots[7]))
+        self.assertLess(tips.index(corner), len(tips) - 1)
+
+    def test_west_sof_right_after_an_open_frame(self):
+        core = m.Core()
+        core.configure(m.Config(0, 63, 0, 39, 1000, 16000, 200, 150, 2000))
+        big = m.Frame(64, 20, 0)
+        big.rect(0, 0, 63, 19, 2030)
+        first = core.frame(big, 100)
+        second = core.frame(frame_of_tips([(5, 3, 20), (60, 10, 25), (30, 36, 22)],
+                                          width=64, rows=40), 0)
+        core.finish()
+        self.assertEqual(first.drop, "open")
+        self.assertEqual(second.sof, first.last_pair + 1)
+        self.assertIsNone(second.drop)
+        self.assertFalse(second.result.oversize)
+        self.assertEqual(len(second.result.tips), 3)
+
+
 class BruteForce(unittest.TestCase):
 
     def test_random_grids(self):

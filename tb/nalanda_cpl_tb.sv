@@ -219,7 +219,7 @@ module nalanda_cpl_tb;
     int n_alt, alt;
     analysis_c an [2];
     settings_t alt_cfg;
-    bit killed, reported;
+    bit killed, reported, chain;
     int sof_edge, last_edge, we_edge, we_east_edge, rpt_first_edge;
     int east_first, east_last, east_pairs;
 
@@ -229,7 +229,7 @@ module nalanda_cpl_tb;
       labels_given = 0; nolabels = 0; words_given = 0;
       drop = ""; figure_passes = -1; figure_tips = -1; during_given = 0;
       n_alt = 1; alt = 0;
-      killed = 0; reported = 0;
+      killed = 0; reported = 0; chain = 0;
       sof_edge = NEVER; last_edge = NEVER; we_edge = NEVER; we_east_edge = NEVER;
       rpt_first_edge = NEVER; east_first = NEVER; east_last = NEVER; east_pairs = 0;
     endfunction
@@ -677,6 +677,7 @@ module nalanda_cpl_tb;
   logic        next_west_valid = 0, next_west_sof = 0, next_west_sol = 0;
   logic [27:0] next_west_height = 0;
   int          next_drv_fid = -1, next_drv_idx = 0, next_drv_kind = K_FREE;
+  bit          chained = 0;
   logic        next_ring_si = 0, next_ring_shift = 0, next_ring_update = 0;
   real         core_rst_at = -1.0, ring_rst_at = -1.0;
   bit          core_rst_value = 1, ring_rst_value = 1;
@@ -981,7 +982,8 @@ module nalanda_cpl_tb;
 
       f.id = frames.size();
       frames.push_back(f);
-      if (!synced) drive_idle();
+      if (!synced && !chained) drive_idle();
+      chained = 0;
       origin = (last_pair_edge > cfg_done_edge) ? last_pair_edge : cfg_done_edge;
       target = origin + f.gap;
       if (f.auto_gap && last_we_edge != NEVER) begin
@@ -1025,8 +1027,14 @@ module nalanda_cpl_tb;
         end
       end
       last_pair_edge = edge_now() + 1;
-      drive_idle();
-      drive_idle();
+
+      // a chained frame leaves its last pair on the pins, so the next frame's west_sof can follow it
+      // in the next cycle
+      if (f.chain) chained = 1;
+      else begin
+        drive_idle();
+        drive_idle();
+      end
       if (ready_mode == R_LOW_UNTIL) ready_mode = R_HIGH;
 
       // the frame spacing rules, where they decide the outcome
@@ -1384,6 +1392,8 @@ module nalanda_cpl_tb;
           default: begin
             frame_c f = s.frame;
             if (f.drop != "") drops++;
+            if (i + 1 < steps.size() && steps[i + 1].kind == "FRAME" && steps[i + 1].frame.gap < 3 && !f.during_given)
+              f.chain = 1;
             // the ring repeats its last transfer after a core reset alone
             if (after_core_reset && ring_written && !core_cfg_valid) begin
               if (f.gap >= 4000) begin
@@ -2032,7 +2042,7 @@ module nalanda_cpl_tb;
         fail($sformatf("reference counts %0d merge events and %0d tips", f.an[0].events, f.an[0].tip_x.size()));
       settle();
       poll_status(1);
-      run_cases("dr1_stale_links,dr7_first_words,stale_row_words,merge_storm,labeling");
+      run_cases("dr1_stale_links,dr7_first_words,stale_row_words,merge_storm,labeling,merge_timing");
     endtask
 
     static task test_search();
@@ -2096,7 +2106,7 @@ module nalanda_cpl_tb;
       end
       settle();
       poll_status(1);
-      run_cases("dr2_swap,dr3_degenerate,steep_plane,rounding_ties,z_saturation");
+      run_cases("dr2_swap,dr3_degenerate,steep_plane,rounding_ties,z_saturation,extreme_slots,lift_steps");
     endtask
 
     static task test_format();
@@ -2147,7 +2157,7 @@ module nalanda_cpl_tb;
       end
       settle();
       poll_status(1);
-      run_cases("dr5_format");
+      run_cases("dr5_format,open_flush");
     endtask
 
     static task test_flags();
