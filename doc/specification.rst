@@ -481,14 +481,19 @@ reset is asserted. While ``test_mode`` is high the synchronizers are bypassed.
      - Keeps
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles
-     - every core register: configuration, frame state, search, report,
-       status and the core side of both handshakes
+     - every core control register: configuration, frame state, search,
+       report, status and the core side of both handshakes
      - SRAM contents
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - ring shift register, request, written flag, status snapshot, the ring
        side of both handshakes
      - holding registers
+
+Datapath registers (pipeline words, read captures, lane and solver operands)
+have no reset and are written before they are read. The scan chains end on
+such registers, so ``scan_out`` and ``scan_ring_out`` carry unknown scan data
+after a reset until the first shift. They are not control outputs.
 
 While its reset is asserted and for two rising edges after it is released, a
 domain accepts nothing on its ports: pairs are not accepted, ``east_valid`` and
