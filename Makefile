@@ -89,10 +89,13 @@ $(FLOW_DIR)/5_route.odb: $(STAMPS)/route
 	$(RUN) 5_route $(OPENROAD) flow/route.tcl
 
 $(STAMPS)/eco: FORCE | $(FLOW_DIR)/5_route.odb
-	@$(STAMP) $@ $(FLOW_DIR)/5_route.odb flow/$(DESIGN)/eco.tcl $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)"
+	@$(STAMP) $@ $(FLOW_DIR)/5_route.odb flow/$(DESIGN)/eco_extract.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_guides.tcl flow/$(DESIGN)/eco_route.tcl $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)"
 
 $(FLOW_DIR)/5_eco.odb: $(STAMPS)/eco
+	$(RUN) 5_eco_extract $(OPENROAD) flow/$(DESIGN)/eco_extract.tcl
 	$(RUN) 5_eco $(OPENROAD) flow/$(DESIGN)/eco.tcl
+	$(RUN) 5_eco_guides $(OPENROAD) flow/$(DESIGN)/eco_guides.tcl
+	$(RUN) 5_eco_route $(OPENROAD) flow/$(DESIGN)/eco_route.tcl
 
 # ECO=0 takes the routed database to the final stage as it is
 ECO ?= 1
@@ -135,6 +138,22 @@ check-floorplan-bad: $(FLOW_DIR)/2_floorplan.odb
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# own gate-level and port checks
+include scripts/gate_checks.mk scripts/port_targets.mk
+
+OWN_CHECKS := scan-shift scan-shift-bad four-state four-state-bad port-targets port-targets-bad
+
+.PHONY: signoff own-checks
+
+own-checks: $(OWN_CHECKS)
+
+# every check runs, whatever an earlier one gave, and any failure fails the target
+signoff: final
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
 
 # verification and continuous integration
 .PHONY: ci model-test bench early

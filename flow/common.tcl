@@ -28,8 +28,24 @@ proc flow_read_sdc {{mode flow}} {
   }
 }
 
+# the platform's estimates read long nets 1.3 to 1.65 times lighter than the
+# sign-off extraction at its maximum RC, so the estimates take that corner's
+# 1.12 on every layer, Metal5 at Metal4's value and the sign-off's via resistance
 proc flow_set_rc {} {
   source $::kit_platform/setRC.tcl
+  foreach {layer resistance capacitance} {
+    Metal2 2.53519E-03 1.69121E-04
+    Metal3 1.54329E-03 1.82832E-04
+    Metal4 6.31424E-04 1.66454E-04
+    Metal5 6.84051E-04 1.66454E-04
+  } {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {1.12 * $capacitance}]
+  }
+  set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.12 * 1.73072E-04}]
+  set_wire_rc -clock -resistance 2.48603E-03 -capacitance [expr {1.12 * 1.44812E-04}]
+  foreach via {Via1 Via2 Via3 Via4} { set_layer_rc -via $via -resistance 20.0E-3 }
+  set_layer_rc -via TopVia1 -resistance 4.0E-3
+  set_layer_rc -via TopVia2 -resistance 2.2E-3
 }
 
 proc flow_load {odb {mode flow}} {

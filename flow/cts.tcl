@@ -6,6 +6,37 @@ flow_load $flow_dir/3_place.odb
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers -repair_clock_nets
+
+# the tree leaves a few registers on branch nets among its buffers, where one
+# saw 485 ps of clock slew at sign-off; each gets a leaf buffer beside it
+set block [flow_block]
+set leaf_master [[ord::get_db] findMaster $cts_leaf_buffer]
+set leaves 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set buffers 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]]} { incr buffers } else { lappend sinks $iterm }
+  }
+  if {$buffers == 0} continue
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set buffer [odb::dbInst_create $block $leaf_master clkbuf_sink_$leaves]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block clknet_sink_$leaves]
+    $leaf_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $leaf_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf_net
+    incr leaves
+  }
+}
+utl::info FLW 70 "Clock tree: $leaves registers on branch nets get a leaf buffer."
 set_placement_padding -global -left $place_pad -right $place_pad
 detailed_placement
 

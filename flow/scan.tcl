@@ -97,7 +97,14 @@ proc scan_q_net {inst} {
   return $net
 }
 
+# brackets stay out of the names of new cells and nets, since the sign-off's
+# power analysis does not find escaped names from the SPEF
+proc scan_name {text} {
+  return [string map {[ _ ] ""} $text]
+}
+
 proc scan_buffer {name x y} {
+  set name [scan_name $name]
   set buffer [odb::dbInst_create [flow_block] [[ord::get_db] findMaster sg13g2_buf_2] $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -123,7 +130,7 @@ proc scan_input_net {port} {
   lassign [scan_pin_location $bterm] x y
   set buffer [scan_buffer "scan_input_$port" $x $y]
   [$buffer findITerm A] connect $net
-  set out [odb::dbNet_create $block "${port}_buffered"]
+  set out [odb::dbNet_create $block [scan_name "${port}_buffered"]]
   [$buffer findITerm X] connect $out
   return $out
 }
@@ -144,7 +151,7 @@ proc scan_output_connect {port net} {
   scan_drop_tie $old
   lassign [scan_pin_location $bterm] x y
   set buffer [scan_buffer "scan_output_$port" $x $y]
-  set out [odb::dbNet_create $block "${port}_buffered"]
+  set out [odb::dbNet_create $block [scan_name "${port}_buffered"]]
   $bterm connect $out
   [$buffer findITerm X] connect $out
   [$buffer findITerm A] connect $net

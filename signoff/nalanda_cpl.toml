@@ -1,10 +1,14 @@
 include = "signoff/nalanda_cpl.limits.toml"
 design = "design.json"
 
+# the flow folder; -D flow=... judges another run of the flow
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
@@ -50,13 +54,20 @@ reason = "asserted asynchronously and released through the two-stage reset synch
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.config_request", "u_config_cdc.config_acknowledge", "u_config_cdc.status_request", "u_ring.status_acknowledge"]
+from = ["u_ring.config_request_reg", "u_config_cdc.config_acknowledge_reg", "u_config_cdc.status_request_reg", "u_ring.status_acknowledge_reg"]
 reason = "request and acknowledge of the two four-phase handshakes, one bit each through cpl_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.config_holding", "u_config_cdc.status_data"]
-reason = "held handshake data, loaded only while the handshake is idle and stable until the acknowledge returns"
+from = ["u_ring.config_holding[*]_reg"]
+to = ["u_config_cdc.cfg[*]_reg"]
+reason = "configuration held in the ring domain, loaded only while the handshake is idle and stable until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.status_data[*]_reg"]
+to = ["u_ring.snapshot[*]_reg", "u_ring.snapshot_configured_reg"]
+reason = "status held in the core domain, loaded only while the handshake is idle and stable until the acknowledge returns"
 
 # scan ports: 40% of the core period each way in func, where they only carry
 # capture data, and of the 40 ns shift period in shift

@@ -43,10 +43,11 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_leaf_buffer sg13g2_buf_8
 
 # timing repair
 set repair_setup_margin 0.0
-set repair_hold_margin 0.05
+set repair_hold_margin 0.10
 set repair_max_utilisation 80
 
 # routing
