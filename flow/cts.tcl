@@ -7,8 +7,9 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers -repair_clock_nets
 
-# the tree leaves a few registers on branch nets among its buffers, where one
-# saw 485 ps of clock slew at sign-off; each gets a leaf buffer beside it
+# the tree leaves some registers on branch nets among its buffers, where one
+# saw 485 ps of clock slew at sign-off; each gets a leaf buffer beside it.
+# Clock gates stay where the tree put them, at the head of their own trees
 set block [flow_block]
 set leaf_master [[ord::get_db] findMaster $cts_leaf_buffer]
 set leaves 0
@@ -19,7 +20,11 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set master [[$iterm getInst] getMaster]
-    if {[string match sg13g2_buf_* [$master getName]]} { incr buffers } else { lappend sinks $iterm }
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      incr buffers
+    } elseif {[$master getName] ne $kit_clock_gate} {
+      lappend sinks $iterm
+    }
   }
   if {$buffers == 0} continue
   foreach iterm $sinks {

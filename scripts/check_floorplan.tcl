@@ -5,6 +5,10 @@ set ::env(FLOW_DIR) [file dirname $database]
 source flow/common.tcl
 source flow/scan.tcl
 
+# outline fixed at RTL freeze, core and die in um
+set frozen_core {2211.36 1383.48}
+set frozen_die {2231.52 1406.16}
+
 read_db $database
 if {[info exists ::env(CHECK_APPLY)] && $::env(CHECK_APPLY) ne ""} { source $::env(CHECK_APPLY) }
 
@@ -36,6 +40,19 @@ set placed_count [llength [lmap cell $cells {expr {[$cell isPlaced] ? 1 : [conti
 set placed [expr {[llength $cells] && $placed_count > 0.9 * [llength $cells]}]
 lassign [flow_core] core_x0 core_y0 core_x1 core_y1
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+
+# outline
+set die_area [$block getDieArea]
+set core_size [list [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+set die_size [list [flow_um [$die_area dx]] [flow_um [$die_area dy]]]
+foreach {name size frozen} [list core $core_size $frozen_core die $die_size $frozen_die] {
+  foreach measured $size target $frozen {
+    if {abs($measured - $target) > 0.005} {
+      fail [format "%s is %.2f x %.2f um, not the frozen %.2f x %.2f um" $name {*}$size {*}$frozen]
+      break
+    }
+  }
+}
 
 # utilisation, at the floorplan
 lassign [flow_areas] cell_area macro_area

@@ -55,8 +55,10 @@ set route_layer_min Metal1
 set route_layer_signal_min Metal2
 set route_layer_max Metal5
 # 0.65 on Metal2 and 0.5 on Metal3 kept overflow through 100 extra global-route
-# iterations at 56k cells, while Metal4 and Metal5 stayed under 20% used
-set route_layer_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.15 Metal5 0.15}
+# iterations at 56k cells. At 0.45 and 0.35 the router cleared its overflow by
+# detours of up to 2 mm, clock nets inside a lane's tree among them, so it gets
+# more of each layer; detailed routing had cleared 2,830 markers at 0.45
+set route_layer_adjustments {Metal2 0.35 Metal3 0.25 Metal4 0.10 Metal5 0.10}
 set route_track_pitch {x 0.48 y 0.42}
 set antenna_ratio_margin 30
 set antenna_route_rounds 2
