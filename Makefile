@@ -97,8 +97,10 @@ $(FLOW_DIR)/5_eco.odb: $(STAMPS)/eco
 	$(RUN) 5_eco_guides $(OPENROAD) flow/$(DESIGN)/eco_guides.tcl
 	$(RUN) 5_eco_route $(OPENROAD) flow/$(DESIGN)/eco_route.tcl
 
-# ECO=0 takes the routed database to the final stage as it is
-ECO ?= 1
+# ECO=1 puts the ECO stage between routing and the final stage. It is off by
+# default: on run route-6 its detailed route kept 143 markers on Metal1 and
+# Metal2 after twelve iterations, for a change of 134 nets
+ECO ?= 0
 export FLOW_FINAL_INPUT := $(if $(filter 1,$(ECO)),5_eco,5_route)
 
 $(STAMPS)/final: FORCE | $(FLOW_DIR)/$(FLOW_FINAL_INPUT).odb
