@@ -28,7 +28,10 @@ the RTL at LANES 4, apart from ``test=format``.
      - ``dr1_stale_links`` case in run ``test=labeling``; assertion in
        ``cpl_merge`` that a root search visits at most 512 words. The bench
        cannot preload the SRAMs, so random memory contents rest on the gate
-       simulation's random starts, which have not been run yet
+       simulation's random starts. The sign-off's ``gatesim`` passed every run
+       from three random starts and from all ones on both netlists of run
+       route-5. Whether those starts reach the SRAM models' contents was not
+       read
    * - DR-2
      - On symmetric parts (QFP-44 saddle, aligned grids) no vertex or more
        than one can leave under a strict containment test, so the search

@@ -1,11 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. WNS, TNS and hold are
-at the slow corner (hold at the fast corner) in the flow's own timing, with the
-flow SDC (``scan_en`` and ``test_mode`` free), 5% derates and 0.26 ns setup
-uncertainty. They are not sign-off figures: no whole ``signoff run`` has been
-made. Records are in this folder.
+Each row is one run of the flow that decided something. Rows trial-8 to route-4
+give WNS and TNS at the slow corner and hold at the fast corner in the flow's
+own timing, with the flow SDC (``scan_en`` and ``test_mode`` free), 5% derates
+and 0.26 ns setup uncertainty. Rows from route-5 on give the worst figure of
+the whole ``signoff run`` over both modes and every corner, with its own
+extraction. Records are in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -52,4 +53,30 @@ made. Records are in this folder.
      - 0 router markers, 16 antenna nets
      - 884,966 placed
 
-Records: ``trial.rst`` (rows trial-8 and trial-4), ``route.rst`` (route-4).
+   * - route-5
+     - 87cc120
+     - 4
+     - final and GDS, whole sign-off
+     - -1.527 (sign-off)
+     - -16.58 (33 endpoints)
+     - -0.147
+     - 0
+     - 0, DRC and LVS pass
+     - 882,216 placed
+   * - route-6
+     - 7b06d39
+     - 4
+     - final and GDS, whole sign-off, own checks
+     - met (sign-off)
+     - 0
+     - -0.017 (8 endpoints)
+     - 0
+     - 0, DRC and LVS pass, 1 antenna net
+     - 897,526 placed
+
+``signoff.csv`` holds the main figures of route-6, written by ``signoff run
+--record`` in that run's build, against which the command's ``record`` check
+compares later runs.
+
+Records: ``trial.rst`` (rows trial-8 and trial-4), ``route.rst`` (route-4),
+``route5.rst`` (route-5), ``route6.rst`` (route-6).

@@ -28,8 +28,9 @@ port-targets:
 
 port-targets-bad:
 	mkdir -p $(PORT_DIR)/bad
-	for bad in tests/cases/port_targets_bad/*; do \
+	for bad in tests/cases/port_targets_bad/*.tcl tests/cases/port_targets_bad/*.py; do \
 	  expected=$$(sed -n 's/^# expect: //p' $$bad); \
+	  [ -n "$$expected" ] || { echo "$$bad has no '# expect:' line"; exit 1; }; \
 	  log=$(PORT_DIR)/bad/$$(basename $$bad).log; \
 	  if [[ $$bad == *.py ]]; then \
 	    python3 $$bad $(PORT_NETLIST) $(PORT_DIR)/bad/netlist.v > $$log 2>&1 && \

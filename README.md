@@ -8,42 +8,62 @@ plane over up to 512 tips and reports every tip's lift, the coplanarity and a
 verdict on a valid/ready stream. It is one flat IHP SG13G2 block, `nalanda_cpl`,
 at 115 MHz, with eight SRAM macros.
 
-![routed layout, run route-4](runs/route_layout.png)
+![routed layout, run route-6](runs/route6_layout.png)
 
-The design is not signed off. This tree holds the full-size RTL, its
-testbench, reference model and cases, the constraints by mode and the project's
-own Yosys and OpenROAD flow. The flow has been run to a routed database and a
-GDS (run route-4), which misses setup at the slow corner; no whole sign-off run
-has been made yet. Open items stand in `signoff/pending`.
+The design is not signed off. `make signoff` has been run from a clean
+checkout to the command's verdict and the own checks (run route-6). The
+verdict is SIGNOFF FAIL on antennas, clocks and electrical limits, with hold
+open by 17 ps. Every open item is in `signoff/pending` with its figure, and
+`runs/route6.rst` says what each needs next.
+
+## RTL freeze
+
+The RTL is frozen at commit `667ad69`, which registers each lane's tip word on
+entry (the route-4 record asked for it: the read bus from the tip store into
+the lanes missed setup by 1.085 ns). Later RTL changes need a reason from a
+report, a review or a failing test. The outline was fixed on that netlist for
+47% utilization, cells and macros over the core, at 1.6:1 west to east:
+
+| | Width (um) | Height (um) | Area (um2) |
+|---|---|---|---|
+| core | 2,211.36 | 1,383.48 | 3,059,372 |
+| die | 2,231.52 | 1,406.16 | 3,137,874 |
 
 ## Targets and results
 
-Figures are from the runs named in `runs/README.rst`, at the commit given there,
-and from `signoff run --only lock,design,bench,coverage,mutants` at the commit
-that carries this README. The timing figures come from the flow's own
-extraction and are not sign-off figures.
+Figures name their run (`runs/README.rst`, with its commit). Sign-off figures
+come from the `signoff` command's whole run on that run's database; the flow's
+own figures are marked as such.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns | placed WNS +0.038 ns, TNS 0 (flow SDC, ideal clocks); routed WNS -1.085 ns, TNS -51.91 (flow extraction) | trial-4, route-4 |
-| hold, fast corner | met | -0.059 ns routed (flow extraction) | route-4 |
-| global-route overflow | 0 | 0 | trial-4, route-4 |
-| router DRC markers | 0 | 0; 16 antenna nets | route-4 |
-| size | about 32,000 cells | 53,358 cells without ABC buffers (56,281 with) | trial, LANES 4 |
-| LANES | 4 to 8 | 4 (8 gave 68,953 cells) | trial |
-| utilization, cells and macros over core | 47% | 47.0% at the floorplan, 51.4% routed | trial-4, route-4 |
-| outline | 1.6:1, west to east | core 2,207.5 x 1,379.7 um | trial |
-| pass-through latency | constant, at most 7 cycles | 6 cycles, constant (RTL) | bench, every run |
-| coverage, lines and branches | 90% | passes | `signoff --only coverage` |
-| pixel rate | 2 pixels a cycle | 2.0 | bench, workload |
-| frames dropped in the workload | 0 | 0 | bench, workload |
-| search of 512 tips, 16 passes | 16 x 512 / LANES + 1,476 cycles | 3,640 cycles measured at the ports, which include extraction (see pending) | bench, workload |
-| static IR drop | 3% per rail | not yet measured | |
+| core clock, slow corner, setup | 8.695 ns, 0.26 ns uncertainty, 5% OCV | met in both modes at every corner (sign-off) | route-6 |
+| hold, fast corner | met, 50 ps uncertainty | -0.017 ns on 8 endpoints (sign-off; pending) | route-6 |
+| ring clock and scan shift | 25 MHz | met (sign-off, modes func and shift) | route-6 |
+| port budgets | west 3.5 ns, east 3.9 ns, report 4.3 ns, ring 16 ns | met; the sign-off's sdc check holds the constraints to them | route-6 |
+| clock skew at the port registers | 0.30 ns in each port group (own); 0.5 ns from the mean (sign-off) | at most 0.225 ns in a group (report input, slow) by the own check; sign-off 0.675 ns at the scan chain ends (pending) | route-6 |
+| clock insertion at the port registers | at most 3.0 ns (own) | 2.713 ns slow, 1.278 ns fast at most | route-6 |
+| pass-through latency, pin to pin | constant, at most 7 cycles | 6 cycles in every bench run; 7 flops on every loop-free west-to-east path of the routed netlist (paths through the registers that feed back on themselves, into east_tip and east_label, are listed and left out) | route-6 |
+| outline | 1.6:1, west to east, 47% at freeze | core 2,211.36 x 1,383.48 um, 1.598:1; 47.0% at the floorplan, 51.6% routed | route-6 |
+| edges and pin order | west, east, north as specified, none south | every pin on its edge and in the order of pin_order.txt (west 31, east 77, north 28) | route-6 |
+| layers | Metal1 to Metal5 for signals | routing check passes with Metal5 as the top signal layer | route-6 |
+| static IR drop | 3% per rail | 0.09% VDD, 0.11% VSS, ideal feed at every TopMetal1 pin | route-6 |
+| power | not specified | 50.9 mW on the workload | route-6 |
+| DRC, LVS | clean, no waiver | DRC passes (862 rules of the kit's KLayout deck, density not checked); LVS passes | route-6 |
+| antennas | none | 1 net at ratio 225.8 (pending) | route-6 |
+| slew, capacitance, fanout | Liberty and SDC limits | 250 pins over 1.5 ns slew at slow, SRAM output load up to 89.6 fF against 64 (pending) | route-6 |
+| scan | 8 chains on core_clk, 1 on ring_clk | every chain shifts at its traced length, 662 or 663 flops on core_clk and 269 on ring_clk | route-6 |
+| four-state after reset | no control output unknown | every control output known in test and functional mode; scan outputs carry unknown scan data | route-6 |
+| size | about 32,000 cells | 56,017 cells after synthesis, 61,713 placed | route-6 |
+| coverage, lines and branches | 90% | 98.5% lines, 97.6% branches | route-6 |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | route-6 |
+| pixel rate, frames dropped | 2 pixels a cycle, none | 2.0, 0 | bench, workload |
+| search of 512 tips, 16 passes | 16 x 512 / LANES + 1,476 cycles | 3,656 cycles at the ports, drain and extraction included (pending) | bench, workload |
 
-The cell count is 1.67 times the planned 32,000 at the smallest legal lane
-count. The largest units are the lanes (3,615 cells each), the solver (10,460)
-and extraction (8,390). The figures are given here, and neither the function
-nor the lane count was changed to reach the plan's number.
+The cell count is 1.75 times the planned 32,000 at the smallest legal lane
+count. The largest units are the lanes (3,615 cells each), the solver (10,373)
+and extraction (8,439). Neither the function nor the lane count was changed to
+reach the plan's number.
 
 ## Layout of the tree
 
@@ -51,22 +71,22 @@ nor the lane count was changed to reach the plan's number.
 |---|---|
 | `doc/` | specification, interface, design review |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking testbench |
+| `tb/` | self-checking testbench, scan shift and four-state benches |
 | `model/` | reference model, case generator and model tests |
-| `tests/cases/` | generated test cases and the floorplan check's bad inputs |
+| `tests/cases/` | generated test cases and the own checks' bad inputs |
 | `constraints/` | SDC: clocks, ports, crossings, and the `func`, `shift` and flow modes |
-| `flow/` | Yosys and OpenROAD stage scripts; `flow/nalanda_cpl/` holds the block's setup, outline, floorplan and power grid |
-| `scripts/` | floorplan and scan target check |
+| `flow/` | Yosys and OpenROAD stage scripts; `flow/nalanda_cpl/` holds the block's setup, outline, floorplan, pin order, power grid and ECO |
+| `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off; only SIGNOFF
-PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator, Python 3,
-KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. The flow reads the kit's
-ORFS platform files in place from `$FLOW_HOME/platforms/ihp-sg13g2` and copies
-nothing into the tree.
+PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus
+Verilog, Python 3, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. The flow
+reads the kit's ORFS platform files in place from
+`$FLOW_HOME/platforms/ihp-sg13g2` and copies nothing into the tree.
 
 ## Commands
 
@@ -75,22 +95,45 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model tests and the case-file check, `signoff run --only
-lock,design,bench,coverage,mutants`, the flow through placement with its checks (unconstrained
-endpoints, unmatched constraints, macro legality, supply connections), the
-floorplan and scan target check and its bad cases, and `signoff run --early`
-on the placed database.
+lock,design,bench,coverage,mutants`, the flow through placement with its checks
+(unconstrained endpoints, unmatched constraints, macro legality, supply
+connections), the floorplan and scan target check with its bad cases, and
+`signoff run --early` on the placed database. It took 648 s at four threads.
+
+The whole sign-off, from a clean checkout to GDS, the command and the own
+checks, about 75 minutes at eight threads (run route-6):
+
+    make signoff
+
+`make signoff` fails while the command's verdict is not SIGNOFF PASS. The ECO
+stage between routing and the final database (`ECO=1`) repairs timing and
+antennas on the extracted routed database, but its detailed route did not
+converge on route-6, so it is off by default.
 
 Stages, each restarting from the previous stage's saved database and redone
 only when the content of its inputs changes:
 
-    make synth floorplan place cts groute route final
+    make synth floorplan place cts groute route eco final
     make synth-count        # cells by unit after synthesis
+
+The own checks alone, on the final database: `make own-checks`, or
+`scan-shift`, `four-state`, `port-targets` and their `-bad` targets.
 
 ## Sign-off notes
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
-Utilization, clock skew and insertion delay at the port registers, pin sides
-and order are measured by the project's own scripts, since the command's
-figures count the bounding box and one level's registers. The scan shift
-simulation through every chain and the four-state reset simulation are not
-written yet and stand in `signoff/pending`.
+The project's own scripts cover what the command does not measure:
+
+| Script | Checks |
+|---|---|
+| `scripts/scan_shift.py` | every chain traced in the netlist and shifted in Verilator, lengths equal |
+| `scripts/four_state.py` | no control output unknown after reset, in Icarus with the kit's cell models, in test and functional mode |
+| `scripts/port_targets.tcl` | utilization and outline, clock skew and insertion delay at the port registers, pin sides and order |
+| `scripts/passthrough_latency.py` | flops on every west-to-east path of the netlist |
+| `scripts/check_floorplan.tcl` | placed design against the floorplan and scan targets, in CI |
+
+Each has bad inputs in `tests/cases/` that it must refuse. The scan outputs
+carry unknown scan data after a reset, since the chains end on datapath
+registers without a reset, and the four-state check reports them without
+failing. The two mutants that survive change nothing at the ports
+(`tests/cases/README.rst`).
