@@ -89,18 +89,24 @@ $(FLOW_DIR)/5_route.odb: $(STAMPS)/route
 	$(RUN) 5_route $(OPENROAD) flow/route.tcl
 
 $(STAMPS)/eco: FORCE | $(FLOW_DIR)/5_route.odb
-	@$(STAMP) $@ $(FLOW_DIR)/5_route.odb flow/$(DESIGN)/eco_extract.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_guides.tcl flow/$(DESIGN)/eco_route.tcl $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)"
+	@$(STAMP) $@ $(FLOW_DIR)/5_route.odb flow/$(DESIGN)/eco_extract.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_guides.tcl flow/$(DESIGN)/eco_route.tcl $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)" "$(ECO_RIP_ROUNDS)"
 
 $(FLOW_DIR)/5_eco.odb: $(STAMPS)/eco
 	$(RUN) 5_eco_extract $(OPENROAD) flow/$(DESIGN)/eco_extract.tcl
 	$(RUN) 5_eco $(OPENROAD) flow/$(DESIGN)/eco.tcl
 	$(RUN) 5_eco_guides $(OPENROAD) flow/$(DESIGN)/eco_guides.tcl
 	$(RUN) 5_eco_route $(OPENROAD) flow/$(DESIGN)/eco_route.tcl
+	for round in $$(seq 1 $(ECO_RIP_ROUNDS)); do \
+	  grep -q 'violation type' $(FLOW_DIR)/reports/5_eco.drc.rpt 2>/dev/null || break; \
+	  ECO_RIP=$$round $(RUN) 5_eco_rip_$$round $(OPENROAD) flow/$(DESIGN)/eco_guides.tcl; \
+	  $(RUN) 5_eco_route_$$round $(OPENROAD) flow/$(DESIGN)/eco_route.tcl; \
+	done
 
-# ECO=1 puts the ECO stage between routing and the final stage. It is off by
-# default: on run route-6 its detailed route kept 143 markers on Metal1 and
-# Metal2 after twelve iterations, for a change of 134 nets
-ECO ?= 0
+# ECO=1 puts the ECO stage between routing and the final stage: timing, slew,
+# capacitance and antenna repair on the extracted database, routed again with
+# rounds that reroute the older nets which the router's markers name
+ECO ?= 1
+ECO_RIP_ROUNDS ?= 3
 export FLOW_FINAL_INPUT := $(if $(filter 1,$(ECO)),5_eco,5_route)
 
 $(STAMPS)/final: FORCE | $(FLOW_DIR)/$(FLOW_FINAL_INPUT).odb
@@ -153,7 +159,7 @@ own-checks: $(OWN_CHECKS)
 # every check runs, whatever an earlier one gave, and any failure fails the target
 signoff: final
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out build/signoff/$(DESIGN) $(if $(filter 1,$(RECORD)),--record) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 

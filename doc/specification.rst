@@ -551,8 +551,11 @@ level treat each port group as one arrival.
 Every register is on a scan chain. Eight chains on ``core_clk`` run from
 ``scan_in[i]`` to ``scan_out[i]`` and one on ``ring_clk`` from ``scan_ring_in``
 to ``scan_ring_out``. No chain mixes clocks, so no lockup latch is needed, and
-no chain ends on a synchronizer's first stage. The chains are stitched by
-placement. In the RTL the scan outputs are tied low. Clock gates with a test
+no chain ends on a synchronizer's first stage. The last register of a chain
+drives ``scan_out`` and so counts among the port registers whose clock
+arrivals the skew bound holds: where its chain allows, it is neither behind a
+clock gate nor a register that captures an SRAM's output, since those sit on
+the tree's longer branches. The chains are stitched by placement. In the RTL the scan outputs are tied low. Clock gates with a test
 enable driven by ``scan_en`` sit on each lane and on the solver.
 
 The crossings are the two handshakes and the resets. Each crossing signal

@@ -42,6 +42,66 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 70 "Clock tree: $leaves registers on branch nets get a leaf buffer."
+
+# the trees behind the lane and solver clock gates cluster their sinks loosely:
+# route-6 left 243 registers over 80 um from their leaf buffer, and six of them
+# at 172.9 ps of clock slew at the typical corner against 150. Registers that
+# lie further than cts_leaf_reach from their driver go, in groups that fit the
+# cluster size and diameter, onto a leaf buffer at the group's centre
+set far_leaves 0
+set far_sinks 0
+set reach [flow_micron $cts_leaf_reach]
+set diameter [flow_micron $cts_cluster_diameter]
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]] || [string match clknet_sink_* [$net getName]]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]] || [$master getName] eq $kit_clock_gate} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} { lappend far [list $x $y $iterm] }
+  }
+  while {[llength $far]} {
+    set far [lassign $far seed]
+    lassign $seed seed_x seed_y
+    set group [list $seed]
+    set rest {}
+    foreach sink $far {
+      lassign $sink x y
+      if {[llength $group] < $cts_cluster_size && abs($x - $seed_x) + abs($y - $seed_y) <= $diameter} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group { incr sum_x [lindex $sink 0]; incr sum_y [lindex $sink 1] }
+    set buffer [odb::dbInst_create $block $leaf_master clkbuf_far_$far_leaves]
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block clknet_far_$far_leaves]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf_net
+    foreach sink $group {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $leaf_net
+      incr far_sinks
+    }
+    incr far_leaves
+  }
+}
+utl::info FLW 71 "Clock tree: $far_sinks registers beyond [flow_um $reach] um of their driver share $far_leaves leaf buffers."
 set_placement_padding -global -left $place_pad -right $place_pad
 detailed_placement
 

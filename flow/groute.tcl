@@ -12,13 +12,21 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/5_grout
 estimate_parasitics -global_routing
 flow_report_timing 5_groute_before_repair
 
-# long nets read worse with routed parasitics than with placement's estimate
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $repair_setup_margin -max_utilization $repair_max_utilisation
-repair_timing -hold -hold_margin $repair_hold_margin -max_utilization $repair_max_utilisation
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_groute.congestion_repaired.rpt
+# long nets read worse with routed parasitics than with placement's estimate.
+# The resizer judges its new buffers by its own estimate, and route-6 kept 250
+# pins over the slew limit after one round that reported none remaining: a
+# second round judges them on the routes that the first round's changes got,
+# and both keep a margin for detailed routing
+for {set round 1} {$round <= $repair_groute_rounds} {incr round} {
+  global_route -start_incremental
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  repair_timing -setup -setup_margin $repair_setup_margin -max_utilization $repair_max_utilisation
+  repair_timing -hold -hold_margin $repair_hold_margin -max_utilization $repair_max_utilisation
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_groute.congestion_repaired_$round.rpt
+  estimate_parasitics -global_routing
+  flow_report_timing 5_groute_repair_$round
+}
 
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_ratio_margin
 check_antennas -report_file $reports/5_groute.antennas.txt

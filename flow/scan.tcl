@@ -183,10 +183,42 @@ proc scan_order {flops} {
   return $order
 }
 
-# keep a first stage off the end of a chain
+# a register behind a clock gate, found through buffers and inverters
+proc scan_is_gated {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [scan_driver_inst [$iterm getNet]]
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {$master eq $::kit_clock_gate} { return 1 }
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} { return 0 }
+    set iterm [$driver findITerm A]
+  }
+  return 0
+}
+
+# a register that takes its D straight from a macro's output
+proc scan_captures_macro {inst} {
+  set driver [scan_driver_inst [[$inst findITerm D] getNet]]
+  return [expr {$driver ne "" && [flow_is_macro $driver]}]
+}
+
+# the last register of a chain drives scan_out, so it counts among the port
+# registers whose clock arrivals must stay near their mean. It is no
+# synchronizer's first stage, and if the chain allows, neither behind a clock
+# gate nor capturing an SRAM: route-6 ended three chains on the tip store's
+# capture registers, in the channels between the banks at the far end of the
+# tree, and clocked them 0.675 ns after the port registers' mean
 proc scan_fix_tail {chain domain} {
-  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-    if {![scan_is_first_stage [lindex $chain $index] $domain]} break
+  set index -1
+  foreach strict {1 0} {
+    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+      set inst [lindex $chain $index]
+      if {[scan_is_first_stage $inst $domain]} continue
+      if {$strict && ([scan_is_gated $inst] || [scan_captures_macro $inst])} continue
+      break
+    }
+    if {$index >= 0} break
   }
   if {$index < 0} { utl::error FLW 11 "Scan: a chain on $domain holds only first stages." }
   set last [lindex $chain $index]

@@ -17,8 +17,10 @@ foreach corner {slow fast} {
 }
 
 set antennas [check_antennas]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::info FLW 42 "ECO: $electrical slew and capacitance violations, $antennas antenna nets on the routed database."
 
-if {$failing || $antennas > 0} {
+if {$failing || $antennas > 0 || $electrical > 0} {
   set block [flow_block]
   set before {}
   foreach inst [$block getInsts] {
@@ -35,12 +37,13 @@ if {$failing || $antennas > 0} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 
-  # a fresh session has no global routes, and the resizer needs them to estimate
-  # the nets it changes; untouched nets keep their extracted parasitics
-  global_route -congestion_iterations 100
-  estimate_parasitics -global_routing
+  # the resizer estimates the nets it changes by placement; untouched nets keep
+  # their extracted parasitics. Estimates from a global route made in this
+  # session stopped repair_design on route-6's database (RSZ-0074: a route
+  # that reaches 7 of a net's 8 pins)
+  estimate_parasitics -placement
   read_spef $flow_dir/5_eco.input.spef
-  global_route -start_incremental
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   repair_timing -setup -setup_margin $repair_setup_margin -max_utilization $repair_max_utilisation
   repair_timing -hold -hold_margin $repair_hold_margin -max_utilization $repair_max_utilisation
 

@@ -1,13 +1,48 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-flow_load $flow_dir/5_eco_repaired.odb
+
+# ECO_RIP set: a later round, from the routed ECO database, in which the nets
+# named by the detailed router's markers lose their wires and are routed again.
+# Route-6's ECO kept 143 markers, nearly all shorts and spacing between a new
+# cell or route and an older net that ran on Metal1 or Metal2 over the fillers
+# that the new cells replaced; the router keeps such older wires as they are
+set rip [expr {[info exists ::env(ECO_RIP)] && $::env(ECO_RIP) ne ""}]
+if {$rip} {
+  flow_load $flow_dir/5_eco.odb
+} else {
+  flow_load $flow_dir/5_eco_repaired.odb
+}
 
 if {[string trim [exec cat $flow_dir/5_eco_repaired.changed]]} {
   set block [flow_block]
-  filler_placement $kit_fill_cells
-  global_connect
-  check_placement -verbose
+  if {$rip} {
+    set report $reports/5_eco.drc.rpt
+    if {![file exists $report]} { utl::error FLW 43 "ECO: no router report $report to take markers from." }
+    set names {}
+    set markers 0
+    foreach line [split [exec cat $report] "\n"] {
+      if {[regexp {^\s*violation type:} $line]} { incr markers }
+      if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.+)$} $source -> name]} { dict set names $name 1 }
+      }
+    }
+    set ripped 0
+    foreach name [dict keys $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+      if {$net eq "NULL"} { utl::error FLW 44 "ECO: the router's report names $name, which is no net." }
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr ripped }
+    }
+    utl::info FLW 45 "ECO round $::env(ECO_RIP): $markers markers name [dict size $names] nets, $ripped of them lose their wires."
+  } else {
+    filler_placement $kit_fill_cells
+    global_connect
+    check_placement -verbose
+  }
 
   set_routing_layers -signal $route_layer_signal_min-$route_layer_max -clock $route_layer_signal_min-$route_layer_max
   dict for {layer adjustment} $route_layer_adjustments {

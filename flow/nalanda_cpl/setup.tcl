@@ -44,11 +44,16 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_leaf_buffer sg13g2_buf_8
+set cts_leaf_reach 100.0
 
 # timing repair
 set repair_setup_margin 0.0
 set repair_hold_margin 0.10
 set repair_max_utilisation 80
+# percent of the slew and capacitance limits kept free by repair_design
+set repair_slew_margin 10
+set repair_cap_margin 10
+set repair_groute_rounds 2
 
 # routing
 set route_layer_min Metal1
@@ -62,6 +67,9 @@ set route_layer_adjustments {Metal2 0.35 Metal3 0.25 Metal4 0.10 Metal5 0.10}
 set route_track_pitch {x 0.48 y 0.42}
 set antenna_ratio_margin 30
 set antenna_route_rounds 2
+# the ECO's router stops after this many iterations; markers left then send
+# their nets back for another round, at most ECO_RIP_ROUNDS times (Makefile)
+set eco_route_iterations 6
 
 # scan
 set scan_chains {

@@ -105,10 +105,13 @@ checks, about 75 minutes at eight threads (run route-6):
 
     make signoff
 
-`make signoff` fails while the command's verdict is not SIGNOFF PASS. The ECO
-stage between routing and the final database (`ECO=1`) repairs timing and
-antennas on the extracted routed database, but its detailed route did not
-converge on route-6, so it is off by default.
+`make signoff` fails while the command's verdict is not SIGNOFF PASS; with
+`RECORD=1` the command also writes the run's figures to `runs/signoff.csv`.
+The ECO stage between routing and the final database (`ECO=1`, the default)
+repairs slew, capacitance, setup, hold and antennas on the extracted routed
+database. Its detailed route stops after six iterations; the nets that the
+router's markers name then lose their wires and are routed again, up to
+`ECO_RIP_ROUNDS` (3) times. `ECO=0` takes the routed database as it is.
 
 Stages, each restarting from the previous stage's saved database and redone
 only when the content of its inputs changes:
