@@ -89,7 +89,7 @@ $(FLOW_DIR)/5_route.odb: $(STAMPS)/route
 	$(RUN) 5_route $(OPENROAD) flow/route.tcl
 
 $(STAMPS)/eco: FORCE | $(FLOW_DIR)/5_route.odb
-	@$(STAMP) $@ $(FLOW_DIR)/5_route.odb flow/$(DESIGN)/eco_extract.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_guides.tcl flow/$(DESIGN)/eco_route.tcl $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)" "$(ECO_RIP_ROUNDS)"
+	@$(STAMP) $@ $(FLOW_DIR)/5_route.odb flow/extract.tcl flow/$(DESIGN)/eco_extract.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_guides.tcl flow/$(DESIGN)/eco_route.tcl $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)" "$(ECO_RIP_ROUNDS)"
 
 $(FLOW_DIR)/5_eco.odb: $(STAMPS)/eco
 	$(RUN) 5_eco_extract $(OPENROAD) flow/$(DESIGN)/eco_extract.tcl
@@ -110,7 +110,7 @@ ECO_RIP_ROUNDS ?= 3
 export FLOW_FINAL_INPUT := $(if $(filter 1,$(ECO)),5_eco,5_route)
 
 $(STAMPS)/final: FORCE | $(FLOW_DIR)/$(FLOW_FINAL_INPUT).odb
-	@$(STAMP) $@ $(FLOW_DIR)/$(FLOW_FINAL_INPUT).odb flow/final.tcl flow/gds.py flow/layout_png.py $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)" "$(FLOW_FINAL_INPUT)"
+	@$(STAMP) $@ $(FLOW_DIR)/$(FLOW_FINAL_INPUT).odb flow/final.tcl flow/extract.tcl flow/gds.py flow/layout_png.py $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)" "$(FLOW_FINAL_INPUT)"
 
 $(FLOW_DIR)/6_final.gds: $(STAMPS)/final
 	$(RUN) 6_final $(OPENROAD) flow/final.tcl

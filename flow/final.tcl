@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/extract.tcl
 
 set ::clock_tree_built 1
 flow_load $flow_dir/$::env(FLOW_FINAL_INPUT).odb
@@ -15,10 +16,8 @@ close $views
 write_verilog $flow_dir/6_final.v
 flow_save 6_final
 
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $kit_rcx_rules
-write_spef $flow_dir/6_final.spef
-read_spef $flow_dir/6_final.spef
+flow_extract $flow_dir/6_final
+flow_read_extracted $flow_dir/6_final
 flow_report_timing 6_final
 report_power -corner slow > $reports/6_final.power.txt
 

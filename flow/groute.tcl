@@ -19,7 +19,7 @@ flow_report_timing 5_groute_before_repair
 # and both keep a margin for detailed routing
 for {set round 1} {$round <= $repair_groute_rounds} {incr round} {
   global_route -start_incremental
-  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $repair_max_wire_length
   repair_timing -setup -setup_margin $repair_setup_margin -max_utilization $repair_max_utilisation
   repair_timing -hold -hold_margin $repair_hold_margin -max_utilization $repair_max_utilisation
   detailed_placement

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/extract.tcl
 
 set ::clock_tree_built 1
 flow_load $flow_dir/5_route.odb
@@ -6,7 +7,7 @@ file delete -force $reports/5_eco.drc.rpt
 
 # parasitics extracted in a session of their own, since extraction leaves
 # the router's patches out of the wires it reads
-read_spef $flow_dir/5_eco.input.spef
+flow_read_extracted $flow_dir/5_eco.input
 flow_report_timing 5_eco_before
 
 set failing 0
@@ -42,7 +43,7 @@ if {$failing || $antennas > 0 || $electrical > 0} {
   # session stopped repair_design on route-6's database (RSZ-0074: a route
   # that reaches 7 of a net's 8 pins)
   estimate_parasitics -placement
-  read_spef $flow_dir/5_eco.input.spef
+  flow_read_extracted $flow_dir/5_eco.input
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   repair_timing -setup -setup_margin $repair_setup_margin -max_utilization $repair_max_utilisation
   repair_timing -hold -hold_margin $repair_hold_margin -max_utilization $repair_max_utilisation

@@ -1,8 +1,6 @@
 source flow/common.tcl
+source flow/extract.tcl
 
 set ::clock_tree_built 1
 flow_load $flow_dir/5_route.odb
-
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $kit_rcx_rules
-write_spef $flow_dir/5_eco.input.spef
+flow_extract $flow_dir/5_eco.input

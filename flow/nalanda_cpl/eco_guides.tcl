@@ -48,14 +48,25 @@ if {[string trim [exec cat $flow_dir/5_eco_repaired.changed]]} {
   dict for {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -start_incremental
-  global_route -end_incremental
+  # a whole global route: an incremental one in a fresh session routes only
+  # the nets changed in it, and left the 171 nets that the ECO or a round had
+  # taken the wires from without guides and so unrouted (parasitics check on
+  # route-6's database)
+  global_route -congestion_iterations 100 -allow_congestion
 
   # the detailed router runs in a session of its own and routes the nets
   # that keep guides, which are those without wires
+  set unrouted 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} { $net clearGuides }
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      if {![llength [$net getGuides]]} { utl::error FLW 48 "ECO: net [$net getName] has neither wires nor guides." }
+      incr unrouted
+    }
   }
+  utl::info FLW 49 "ECO: $unrouted nets without wires go to the detailed router."
 }
 
 flow_save 5_eco_guides
