@@ -56,8 +56,8 @@ set repair_max_utilisation 80
 set repair_slew_margin 10
 set repair_cap_margin 10
 set repair_groute_rounds 2
-# route-6's ECO estimate: a limit of 400 um on a repaired net took the slow
-# corner's slew misses from 43 to 5, the SRAM inputs' among them
+# at placement; on route-6's routed database a limit of 400 um on a repaired
+# net took the slow corner's slew misses from 43 to 5, the SRAM inputs' among them
 set repair_max_wire_length 400
 
 # routing
