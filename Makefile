@@ -97,14 +97,16 @@ $(FLOW_DIR)/5_eco.odb: $(STAMPS)/eco
 	$(RUN) 5_eco_guides $(OPENROAD) flow/$(DESIGN)/eco_guides.tcl
 	$(RUN) 5_eco_route $(OPENROAD) flow/$(DESIGN)/eco_route.tcl
 	for round in $$(seq 1 $(ECO_RIP_ROUNDS)); do \
-	  grep -q 'violation type' $(FLOW_DIR)/reports/5_eco.drc.rpt 2>/dev/null || break; \
+	  read markers antennas unrouted < $(FLOW_DIR)/5_eco.state; \
+	  [ "$$markers" -gt 0 ] || [ "$$antennas" -gt 0 ] || [ "$$unrouted" -gt 0 ] || break; \
 	  ECO_RIP=$$round $(RUN) 5_eco_rip_$$round $(OPENROAD) flow/$(DESIGN)/eco_guides.tcl; \
 	  $(RUN) 5_eco_route_$$round $(OPENROAD) flow/$(DESIGN)/eco_route.tcl; \
 	done
 
 # ECO=1 puts the ECO stage between routing and the final stage: timing, slew,
 # capacitance and antenna repair on the extracted database, routed again with
-# rounds that reroute the older nets which the router's markers name
+# rounds that reroute the older nets which the router's markers name, put
+# diodes on nets above the antenna ratio and route nets left without wires
 ECO ?= 1
 ECO_RIP_ROUNDS ?= 3
 export FLOW_FINAL_INPUT := $(if $(filter 1,$(ECO)),5_eco,5_route)

@@ -38,6 +38,35 @@ if {[string trim [exec cat $flow_dir/5_eco_repaired.changed]]} {
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr ripped }
     }
     utl::info FLW 45 "ECO round $::env(ECO_RIP): $markers markers name [dict size $names] nets, $ripped of them lose their wires."
+
+    # nets above the antenna ratio get diodes, which alone move, and are routed
+    # again in full: in the router's session they would have no guides
+    if {[check_antennas] > 0} {
+      set before {}
+      foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+      remove_fillers
+      set locked {}
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend locked $inst }
+      }
+      repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_ratio_margin
+      set_placement_padding -global -left 0 -right 0
+      detailed_placement
+      foreach inst $locked { $inst setPlacementStatus PLACED }
+      set diodes 0
+      foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} continue
+        incr diodes
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+      }
+      utl::info FLW 52 "ECO round $::env(ECO_RIP): $diodes diodes; their nets are routed again."
+      filler_placement $kit_fill_cells
+      global_connect
+      check_placement -verbose
+    }
   } else {
     filler_placement $kit_fill_cells
     global_connect
