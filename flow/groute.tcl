@@ -16,9 +16,7 @@ flow_report_timing 5_groute_before_repair
 # The resizer judges its new buffers by its own estimate, and route-6 kept 250
 # pins over the slew limit after one round that reported none remaining: a
 # second round judges them on the routes that the first round's changes got,
-# and both keep a margin for detailed routing. A limit on wire length here
-# (placement has one) put 1,845 buffers in and then stopped the incremental
-# global route in repair_timing with GRT-0228 (an edge's usage at 65,532)
+# and both keep a margin for detailed routing
 for {set round 1} {$round <= $repair_groute_rounds} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin

@@ -73,48 +73,8 @@ if {$place_routability_driven} { lappend arguments -routability_driven }
 global_placement {*}$arguments
 scan_stitch $scan_chains
 
-# an SRAM output whose loads lie far from it gets a buffer at its pin: the
-# SRAM's own drive cannot be sized, and route-6 had tip bank 3's outputs
-# driving 200 to 300 um of wire to the repair's buffers, up to 89.6 fF against
-# the view's 64. The detailed placer puts each buffer on the row nearest its pin
-proc place_macro_output_buffers {} {
-  set block [flow_block]
-  set master [[ord::get_db] findMaster $::place_macro_output_buffer]
-  set reach [flow_micron $::place_macro_output_reach]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {![flow_is_macro $inst]} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      if {!$found} { utl::error FLW 31 "No pin shape for [$inst getName]/[[$iterm getMTerm] getName]." }
-      set far 0
-      foreach load [$net getITerms] {
-        if {$load eq $iterm} continue
-        lassign [[$load getInst] getLocation] x y
-        if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} { set far 1 }
-      }
-      if {!$far} continue
-      set buffer [odb::dbInst_create $block $master macro_out_$count]
-      $buffer setLocation $pin_x $pin_y
-      $buffer setPlacementStatus PLACED
-      set pin_net [odb::dbNet_create $block macro_out_net_$count]
-      $iterm disconnect
-      $iterm connect $pin_net
-      [$buffer findITerm A] connect $pin_net
-      [$buffer findITerm X] connect $net
-      incr count
-    }
-  }
-  utl::info FLW 32 "Placement: $count SRAM outputs with loads beyond $::place_macro_output_reach um get a buffer at the pin."
-}
-place_macro_output_buffers
-
-# long wires get repeaters, as at global routing
 estimate_parasitics -placement
-repair_design -max_wire_length $repair_max_wire_length
+repair_design
 
 set_placement_padding -global -left $place_pad -right $place_pad
 detailed_placement

@@ -37,8 +37,6 @@ set place_routability_driven 1
 set place_pad 1
 set place_lane_regions 0
 set place_lane_region_type INCLUSIVE
-set place_macro_output_buffer sg13g2_buf_4
-set place_macro_output_reach 100.0
 
 # clock tree
 set cts_cluster_size 8
@@ -56,9 +54,6 @@ set repair_max_utilisation 80
 set repair_slew_margin 10
 set repair_cap_margin 10
 set repair_groute_rounds 2
-# at placement; on route-6's routed database a limit of 400 um on a repaired
-# net took the slow corner's slew misses from 43 to 5, the SRAM inputs' among them
-set repair_max_wire_length 400
 
 # routing
 set route_layer_min Metal1
