@@ -17,31 +17,12 @@ if {$rip} {
 if {[string trim [exec cat $flow_dir/5_eco_repaired.changed]]} {
   set block [flow_block]
   if {$rip} {
-    set report $reports/5_eco.drc.rpt
-    if {![file exists $report]} { utl::error FLW 43 "ECO: no router report $report to take markers from." }
-    set names {}
-    set markers 0
-    foreach line [split [exec cat $report] "\n"] {
-      if {[regexp {^\s*violation type:} $line]} { incr markers }
-      if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {[regexp {^net:(.+)$} $source -> name]} { dict set names $name 1 }
-      }
-    }
-    set ripped 0
-    foreach name [dict keys $names] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
-      if {$net eq "NULL"} { utl::error FLW 44 "ECO: the router's report names $name, which is no net." }
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr ripped }
-    }
-    utl::info FLW 45 "ECO round $::env(ECO_RIP): $markers markers name [dict size $names] nets, $ripped of them lose their wires."
-
     # nets above the antenna ratio get diodes, which alone move, and are routed
-    # again in full: in the router's session they would have no guides
-    if {[check_antennas] > 0} {
+    # again in full: in the router's session they would have no guides. This
+    # waits for a round whose routes are clean and complete, since
+    # repair_antennas gave one diode to each net without wires
+    lassign [string trim [exec cat $flow_dir/5_eco.state]] last_markers last_antennas last_unrouted
+    if {$last_markers == 0 && $last_unrouted == 0 && $last_antennas > 0} {
       set before {}
       foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
       remove_fillers
@@ -67,6 +48,29 @@ if {[string trim [exec cat $flow_dir/5_eco_repaired.changed]]} {
       global_connect
       check_placement -verbose
     }
+
+    set report $reports/5_eco.drc.rpt
+    if {![file exists $report]} { utl::error FLW 43 "ECO: no router report $report to take markers from." }
+    set names {}
+    set markers 0
+    foreach line [split [exec cat $report] "\n"] {
+      if {[regexp {^\s*violation type:} $line]} { incr markers }
+      if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.+)$} $source -> name]} { dict set names $name 1 }
+      }
+    }
+    set ripped 0
+    foreach name [dict keys $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+      if {$net eq "NULL"} { utl::error FLW 44 "ECO: the router's report names $name, which is no net." }
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr ripped }
+    }
+    utl::info FLW 45 "ECO round $::env(ECO_RIP): $markers markers name [dict size $names] nets, $ripped of them lose their wires."
+
   } else {
     filler_placement $kit_fill_cells
     global_connect
