@@ -73,10 +73,20 @@ extraction. Records are in this folder.
      - 0
      - 0, DRC and LVS pass, 1 antenna net
      - 897,526 placed
+   * - route-7
+     - 813fdb9
+     - 4
+     - final and GDS with ECO, whole sign-off, own checks, one command
+     - +0.208 (sign-off)
+     - 0
+     - +0.011
+     - 0
+     - 0, DRC and LVS pass, 1 antenna net
+     - 905,819 placed
 
-``signoff.csv`` holds the main figures of route-6, written by ``signoff run
---record`` in that run's build, against which the command's ``record`` check
-compares later runs.
+``signoff.csv`` holds the main figures of route-7, written by ``signoff run
+--record`` in that run's build (``make signoff RECORD=1``), against which the
+command's ``record`` check compares later runs.
 
 Records: ``trial.rst`` (rows trial-8 and trial-4), ``route.rst`` (route-4),
-``route5.rst`` (route-5), ``route6.rst`` (route-6).
+``route5.rst`` (route-5), ``route6.rst`` (route-6), ``route7.rst`` (route-7).

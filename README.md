@@ -8,13 +8,18 @@ plane over up to 512 tips and reports every tip's lift, the coplanarity and a
 verdict on a valid/ready stream. It is one flat IHP SG13G2 block, `nalanda_cpl`,
 at 115 MHz, with eight SRAM macros.
 
-![routed layout, run route-6](runs/route6_layout.png)
+![routed layout, run route-7](runs/route7_layout.png)
 
-The design is not signed off. `make signoff` has been run from a clean
-checkout to the command's verdict and the own checks (run route-6). The
-verdict is SIGNOFF FAIL on antennas, clocks and electrical limits, with hold
-open by 17 ps. Every open item is in `signoff/pending` with its figure, and
-`runs/route6.rst` says what each needs next.
+The design is not signed off. One `make signoff` from a clean checkout has
+run end to end, through the ECO stage, the command's whole run and the own
+checks, in 93 minutes at eight threads (run route-7). Setup and hold are met
+in both modes at every corner, DRC and LVS pass, and the own checks pass. The
+command's verdict was SIGNOFF FAIL only on the pending row for slack, which
+that run made stale and which is now gone; what else fails is open in
+`signoff/pending` with its figure: one antenna net, 8 pins over the slew limit
+and 2 over a capacitance limit, the clock skew of 4 port registers, and the
+search-time goal as the bench measures it. `runs/route7.rst` says what each
+needs next.
 
 ## RTL freeze
 
@@ -37,26 +42,27 @@ own figures are marked as such.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner, setup | 8.695 ns, 0.26 ns uncertainty, 5% OCV | met in both modes at every corner (sign-off) | route-6 |
-| hold, fast corner | met, 50 ps uncertainty | -0.017 ns on 8 endpoints (sign-off; pending) | route-6 |
-| ring clock and scan shift | 25 MHz | met (sign-off, modes func and shift) | route-6 |
-| port budgets | west 3.5 ns, east 3.9 ns, report 4.3 ns, ring 16 ns | met; the sign-off's sdc check holds the constraints to them | route-6 |
-| clock skew at the port registers | 0.30 ns in each port group (own); 0.5 ns from the mean (sign-off) | at most 0.225 ns in a group (report input, slow) by the own check; sign-off 0.675 ns at the scan chain ends (pending) | route-6 |
-| clock insertion at the port registers | at most 3.0 ns (own) | 2.713 ns slow, 1.278 ns fast at most | route-6 |
-| pass-through latency, pin to pin | constant, at most 7 cycles | 6 cycles in every bench run; 7 flops on every loop-free west-to-east path of the routed netlist (paths through the registers that feed back on themselves, into east_tip and east_label, are listed and left out) | route-6 |
-| outline | 1.6:1, west to east, 47% at freeze | core 2,211.36 x 1,383.48 um, 1.598:1; 47.0% at the floorplan, 51.6% routed | route-6 |
-| edges and pin order | west, east, north as specified, none south | every pin on its edge and in the order of pin_order.txt (west 31, east 77, north 28) | route-6 |
-| layers | Metal1 to Metal5 for signals | routing check passes with Metal5 as the top signal layer | route-6 |
-| static IR drop | 3% per rail | 0.09% VDD, 0.11% VSS, ideal feed at every TopMetal1 pin | route-6 |
-| power | not specified | 50.9 mW on the workload | route-6 |
-| DRC, LVS | clean, no waiver | DRC passes (862 rules of the kit's KLayout deck, density not checked); LVS passes | route-6 |
-| antennas | none | 1 net at ratio 225.8 (pending) | route-6 |
-| slew, capacitance, fanout | Liberty and SDC limits | 250 pins over 1.5 ns slew at slow, SRAM output load up to 89.6 fF against 64 (pending) | route-6 |
-| scan | 8 chains on core_clk, 1 on ring_clk | every chain shifts at its traced length, 662 or 663 flops on core_clk and 269 on ring_clk | route-6 |
-| four-state after reset | no control output unknown | every control output known in test and functional mode; scan outputs carry unknown scan data | route-6 |
-| size | about 32,000 cells | 56,017 cells after synthesis, 61,713 placed | route-6 |
-| coverage, lines and branches | 90% | 98.5% lines, 97.6% branches | route-6 |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | route-6 |
+| core clock, slow corner, setup | 8.695 ns, 0.26 ns uncertainty, 5% OCV | +0.208 ns, met in both modes at every corner (sign-off) | route-7 |
+| hold, fast corner | met, 50 ps uncertainty | +0.011 ns, met in both modes at every corner (sign-off) | route-7 |
+| ring clock and scan shift | 25 MHz | met (sign-off, modes func and shift) | route-7 |
+| port budgets | west 3.5 ns, east 3.9 ns, report 4.3 ns, ring 16 ns | met; the sign-off's sdc check holds the constraints to them | route-7 |
+| clock skew at the port registers | 0.30 ns in each port group (own); 0.5 ns from the mean (sign-off) | at most 0.199 ns in a group (report input, slow) by the own check; sign-off 0.765 ns at 4 of 151 port registers in the tip store (pending) | route-7 |
+| clock insertion at the port registers | at most 3.0 ns (own) | 2.691 ns slow, 1.271 ns fast at most | route-7 |
+| clock slew | 150 ps at the typical corner (sign-off) | met | route-7 |
+| pass-through latency, pin to pin | constant, at most 7 cycles | 6 cycles in every bench run; 7 flops on every loop-free west-to-east path of the routed netlist (paths through the registers that feed back on themselves, into east_tip and east_label, are listed and left out) | route-7 |
+| outline | 1.6:1, west to east, 47% at freeze | core 2,211.36 x 1,383.48 um, 1.598:1; 47.0% at the floorplan, 51.8% routed | route-7 |
+| edges and pin order | west, east, north as specified, none south | every pin on its edge and in the order of pin_order.txt (west 31, east 77, north 28) | route-7 |
+| layers | Metal1 to Metal5 for signals | routing check passes with Metal5 as the top signal layer | route-7 |
+| static IR drop | 3% per rail | 0.09% VDD, 0.10% VSS, ideal feed at every TopMetal1 pin | route-7 |
+| power | not specified | 51.0 mW on the workload | route-7 |
+| DRC, LVS | clean, no waiver | DRC passes (862 rules of the kit's KLayout deck, density not checked); LVS passes | route-7 |
+| antennas | none | 1 net at ratio 357.6 (pending) | route-7 |
+| slew, capacitance, fanout | Liberty and SDC limits | 8 pins over 1.5 ns slew at slow (worst 1.987 ns), 2 pins over a capacitance limit (311.8 fF against 300, an SRAM output at 65.1 fF against 64) (pending) | route-7 |
+| scan | 8 chains on core_clk, 1 on ring_clk | every chain shifts at its traced length, 662 or 663 flops on core_clk and 269 on ring_clk | route-7 |
+| four-state after reset | no control output unknown | every control output known in test and functional mode; scan outputs carry unknown scan data | route-7 |
+| size | about 32,000 cells | 56,017 cells after synthesis, 62,148 placed | route-7 |
+| coverage, lines and branches | 90% | 98.5% lines, 97.6% branches | route-7 |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | route-7 |
 | pixel rate, frames dropped | 2 pixels a cycle, none | 2.0, 0 | bench, workload |
 | search of 512 tips, 16 passes | 16 x 512 / LANES + 1,476 cycles | 3,656 cycles at the ports, drain and extraction included (pending) | bench, workload |
 
@@ -98,10 +104,11 @@ It runs the model tests and the case-file check, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement with its checks
 (unconstrained endpoints, unmatched constraints, macro legality, supply
 connections), the floorplan and scan target check with its bad cases, and
-`signoff run --early` on the placed database. It took 648 s at four threads.
+`signoff run --early` on the placed database. It took 592 s at four threads
+(commit `813fdb9`).
 
 The whole sign-off, from a clean checkout to GDS, the command and the own
-checks, about 75 minutes at eight threads (run route-6):
+checks, 93 minutes at eight threads (run route-7):
 
     make signoff
 
@@ -109,9 +116,12 @@ checks, about 75 minutes at eight threads (run route-6):
 `RECORD=1` the command also writes the run's figures to `runs/signoff.csv`.
 The ECO stage between routing and the final database (`ECO=1`, the default)
 repairs slew, capacitance, setup, hold and antennas on the extracted routed
-database. Its detailed route stops after six iterations; the nets that the
-router's markers name then lose their wires and are routed again, up to
-`ECO_RIP_ROUNDS` (3) times. `ECO=0` takes the routed database as it is.
+database, extracted as the sign-off extracts (its via resistances,
+capacitance times 1.12 at the slow corner and 0.88 at the fast one). Its
+detailed route stops after six iterations; the nets that the router's markers
+name then lose their wires and are routed again, and nets over the antenna
+ratio get diodes once a round's routes are clean and complete, for up to
+`ECO_RIP_ROUNDS` (3) rounds. `ECO=0` takes the routed database as it is.
 
 Stages, each restarting from the previous stage's saved database and redone
 only when the content of its inputs changes:
