@@ -29,8 +29,8 @@ the RTL at LANES 4, apart from ``test=format``.
        ``cpl_merge`` that a root search visits at most 512 words. The bench
        cannot preload the SRAMs, so random memory contents rest on the gate
        simulation's random starts. The sign-off's ``gatesim`` passed every run
-       from three random starts and from all ones on both netlists of run
-       route-5. Whether those starts reach the SRAM models' contents was not
+       from three random starts and from all ones on both netlists of runs
+       route-5 and route-7. Whether those starts reach the SRAM models' contents was not
        read
    * - DR-2
      - On symmetric parts (QFP-44 saddle, aligned grids) no vertex or more
