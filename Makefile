@@ -89,18 +89,21 @@ $(FLOW_DIR)/5_route.odb: $(STAMPS)/route
 	$(RUN) 5_route $(OPENROAD) flow/route.tcl
 
 $(STAMPS)/eco: FORCE | $(FLOW_DIR)/5_route.odb
-	@$(STAMP) $@ $(FLOW_DIR)/5_route.odb flow/extract.tcl flow/$(DESIGN)/eco_extract.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_guides.tcl flow/$(DESIGN)/eco_route.tcl $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)" "$(ECO_RIP_ROUNDS)"
+	@$(STAMP) $@ $(FLOW_DIR)/5_route.odb flow/extract.tcl flow/$(DESIGN)/eco_extract.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_guides.tcl flow/$(DESIGN)/eco_route.tcl $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)" "$(ECO_PASSES)" "$(ECO_RIP_ROUNDS)"
 
 $(FLOW_DIR)/5_eco.odb: $(STAMPS)/eco
-	$(RUN) 5_eco_extract $(OPENROAD) flow/$(DESIGN)/eco_extract.tcl
-	$(RUN) 5_eco $(OPENROAD) flow/$(DESIGN)/eco.tcl
-	$(RUN) 5_eco_guides $(OPENROAD) flow/$(DESIGN)/eco_guides.tcl
-	$(RUN) 5_eco_route $(OPENROAD) flow/$(DESIGN)/eco_route.tcl
-	for round in $$(seq 1 $(ECO_RIP_ROUNDS)); do \
-	  read markers antennas unrouted < $(FLOW_DIR)/5_eco.state; \
-	  [ "$$markers" -gt 0 ] || [ "$$antennas" -gt 0 ] || [ "$$unrouted" -gt 0 ] || break; \
-	  ECO_RIP=$$round $(RUN) 5_eco_rip_$$round $(OPENROAD) flow/$(DESIGN)/eco_guides.tcl; \
-	  $(RUN) 5_eco_route_$$round $(OPENROAD) flow/$(DESIGN)/eco_route.tcl; \
+	for pass in $$(seq 1 $(ECO_PASSES)); do \
+	  export ECO_PASS=$$pass; \
+	  $(RUN) 5_eco_extract_$$pass $(OPENROAD) flow/$(DESIGN)/eco_extract.tcl || exit 1; \
+	  $(RUN) 5_eco_$$pass $(OPENROAD) flow/$(DESIGN)/eco.tcl || exit 1; \
+	  $(RUN) 5_eco_guides_$$pass $(OPENROAD) flow/$(DESIGN)/eco_guides.tcl || exit 1; \
+	  $(RUN) 5_eco_route_$$pass $(OPENROAD) flow/$(DESIGN)/eco_route.tcl || exit 1; \
+	  for round in $$(seq 1 $(ECO_RIP_ROUNDS)); do \
+	    read markers antennas unrouted < $(FLOW_DIR)/5_eco.state; \
+	    [ "$$markers" -gt 0 ] || [ "$$antennas" -gt 0 ] || [ "$$unrouted" -gt 0 ] || break; \
+	    ECO_RIP=$$round $(RUN) 5_eco_rip_$$pass.$$round $(OPENROAD) flow/$(DESIGN)/eco_guides.tcl || exit 1; \
+	    $(RUN) 5_eco_route_$$pass.$$round $(OPENROAD) flow/$(DESIGN)/eco_route.tcl || exit 1; \
+	  done; \
 	done
 
 # ECO=1 puts the ECO stage between routing and the final stage: timing, slew,
@@ -108,7 +111,8 @@ $(FLOW_DIR)/5_eco.odb: $(STAMPS)/eco
 # rounds that reroute the older nets which the router's markers name, put
 # diodes on nets above the antenna ratio and route nets left without wires
 ECO ?= 1
-ECO_RIP_ROUNDS ?= 3
+ECO_PASSES ?= 2
+ECO_RIP_ROUNDS ?= 5
 export FLOW_FINAL_INPUT := $(if $(filter 1,$(ECO)),5_eco,5_route)
 
 $(STAMPS)/final: FORCE | $(FLOW_DIR)/$(FLOW_FINAL_INPUT).odb

@@ -2,13 +2,14 @@ source flow/common.tcl
 source flow/extract.tcl
 
 set ::clock_tree_built 1
-flow_load $flow_dir/5_route.odb
-file delete -force $reports/5_eco.drc.rpt
+# ECO_PASS 1 repairs the routed database, a later pass the previous pass's
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+flow_load $flow_dir/[expr {$pass == 1 ? "5_route" : "5_eco"}].odb
 
 # parasitics extracted in a session of their own, since extraction leaves
 # the router's patches out of the wires it reads
 flow_read_extracted $flow_dir/5_eco.input
-flow_report_timing 5_eco_before
+flow_report_timing 5_eco_before_$pass
 
 set failing 0
 foreach corner {slow fast} {
@@ -22,6 +23,8 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 utl::info FLW 42 "ECO: $electrical slew and capacitance violations, $antennas antenna nets on the routed database."
 
 if {$failing || $antennas > 0 || $electrical > 0} {
+  # the router's report of an earlier pass goes, since this pass routes again
+  file delete -force $reports/5_eco.drc.rpt
   set block [flow_block]
   set before {}
   foreach inst [$block getInsts] {

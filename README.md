@@ -121,7 +121,9 @@ capacitance times 1.12 at the slow corner and 0.88 at the fast one). Its
 detailed route stops after six iterations; the nets that the router's markers
 name then lose their wires and are routed again, and nets over the antenna
 ratio get diodes once a round's routes are clean and complete, for up to
-`ECO_RIP_ROUNDS` (3) rounds. `ECO=0` takes the routed database as it is.
+`ECO_RIP_ROUNDS` (5) rounds. A second pass (`ECO_PASSES`, 2) extracts the
+first pass's result and repairs what it left. `ECO=0` takes the routed
+database as it is.
 
 Stages, each restarting from the previous stage's saved database and redone
 only when the content of its inputs changes:
