@@ -83,10 +83,20 @@ extraction. Records are in this folder.
      - 0
      - 0, DRC and LVS pass, 1 antenna net
      - 905,819 placed
+   * - route-8
+     - 290ca74
+     - 4
+     - second ECO pass on route-7's routed database, whole sign-off, own checks
+     - +0.182 (sign-off)
+     - 0
+     - +0.085
+     - 0
+     - 0, DRC and LVS pass, no antenna net
+     - 906,487 placed
 
 ``signoff.csv`` holds the main figures of route-7, written by ``signoff run
 --record`` in that run's build (``make signoff RECORD=1``), against which the
-command's ``record`` check compares later runs.
+command's ``record`` check compares later runs; route-8 passed that check.
 
 Records: ``trial.rst`` (rows trial-8 and trial-4), ``route.rst`` (route-4),
-``route5.rst`` (route-5), ``route6.rst`` (route-6), ``route7.rst`` (route-7).
+``route5.rst`` (route-5), ``route6.rst`` (route-6), ``route7.rst`` (route-7), ``route8.rst`` (route-8).

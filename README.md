@@ -8,18 +8,18 @@ plane over up to 512 tips and reports every tip's lift, the coplanarity and a
 verdict on a valid/ready stream. It is one flat IHP SG13G2 block, `nalanda_cpl`,
 at 115 MHz, with eight SRAM macros.
 
-![routed layout, run route-7](runs/route7_layout.png)
+![routed layout, run route-8](runs/route8_layout.png)
 
 The design is not signed off. One `make signoff` from a clean checkout has
 run end to end, through the ECO stage, the command's whole run and the own
-checks, in 93 minutes at eight threads (run route-7). Setup and hold are met
-in both modes at every corner, DRC and LVS pass, and the own checks pass. The
-command's verdict was SIGNOFF FAIL only on the pending row for slack, which
-that run made stale and which is now gone; what else fails is open in
-`signoff/pending` with its figure: one antenna net, 8 pins over the slew limit
-and 2 over a capacitance limit, the clock skew of 4 port registers, and the
-search-time goal as the bench measures it. `runs/route7.rst` says what each
-needs next.
+checks, in 93 minutes at eight threads (run route-7, commit `813fdb9`). A
+second ECO pass, added since and run on route-7's routed database (run
+route-8, commit `290ca74`), cleared its antenna net and its slew misses. In
+route-8 setup (+0.182 ns) and hold (+0.085 ns) are met in both modes at every
+corner, DRC and LVS pass, no net breaks an antenna rule, and the own checks
+pass. What fails is open in `signoff/pending` with its figure: one SRAM output
+at 65.1 fF against 64, the clock skew of 4 port registers, and the search-time
+goal as the bench measures it. `runs/route8.rst` says what each needs next.
 
 ## RTL freeze
 
@@ -42,11 +42,11 @@ own figures are marked as such.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner, setup | 8.695 ns, 0.26 ns uncertainty, 5% OCV | +0.208 ns, met in both modes at every corner (sign-off) | route-7 |
-| hold, fast corner | met, 50 ps uncertainty | +0.011 ns, met in both modes at every corner (sign-off) | route-7 |
+| core clock, slow corner, setup | 8.695 ns, 0.26 ns uncertainty, 5% OCV | +0.182 ns, met in both modes at every corner (sign-off); +0.208 ns in route-7 | route-8 |
+| hold, fast corner | met, 50 ps uncertainty | +0.085 ns, met in both modes at every corner (sign-off); +0.011 ns in route-7 | route-8 |
 | ring clock and scan shift | 25 MHz | met (sign-off, modes func and shift) | route-7 |
 | port budgets | west 3.5 ns, east 3.9 ns, report 4.3 ns, ring 16 ns | met; the sign-off's sdc check holds the constraints to them | route-7 |
-| clock skew at the port registers | 0.30 ns in each port group (own); 0.5 ns from the mean (sign-off) | at most 0.199 ns in a group (report input, slow) by the own check; sign-off 0.765 ns at 4 of 151 port registers in the tip store (pending) | route-7 |
+| clock skew at the port registers | 0.30 ns in each port group (own); 0.5 ns from the mean (sign-off) | at most 0.198 ns in a group (report input, slow) by the own check; sign-off 0.765 ns at 4 of 151 port registers in the tip store (pending) | route-8 |
 | clock insertion at the port registers | at most 3.0 ns (own) | 2.691 ns slow, 1.271 ns fast at most | route-7 |
 | clock slew | 150 ps at the typical corner (sign-off) | met | route-7 |
 | pass-through latency, pin to pin | constant, at most 7 cycles | 6 cycles in every bench run; 7 flops on every loop-free west-to-east path of the routed netlist (paths through the registers that feed back on themselves, into east_tip and east_label, are listed and left out) | route-7 |
@@ -56,8 +56,8 @@ own figures are marked as such.
 | static IR drop | 3% per rail | 0.09% VDD, 0.10% VSS, ideal feed at every TopMetal1 pin | route-7 |
 | power | not specified | 51.0 mW on the workload | route-7 |
 | DRC, LVS | clean, no waiver | DRC passes (862 rules of the kit's KLayout deck, density not checked); LVS passes | route-7 |
-| antennas | none | 1 net at ratio 357.6 (pending) | route-7 |
-| slew, capacitance, fanout | Liberty and SDC limits | 8 pins over 1.5 ns slew at slow (worst 1.987 ns), 2 pins over a capacitance limit (311.8 fF against 300, an SRAM output at 65.1 fF against 64) (pending) | route-7 |
+| antennas | none | none (route-7: 1 net at ratio 357.6) | route-8 |
+| slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met; tip bank 3's A_DOUT[63] at 65.1 fF against 64 (pending); route-7 had 8 pins over the slew limit and 2 over a capacitance limit | route-8 |
 | scan | 8 chains on core_clk, 1 on ring_clk | every chain shifts at its traced length, 662 or 663 flops on core_clk and 269 on ring_clk | route-7 |
 | four-state after reset | no control output unknown | every control output known in test and functional mode; scan outputs carry unknown scan data | route-7 |
 | size | about 32,000 cells | 56,017 cells after synthesis, 62,148 placed | route-7 |
@@ -108,7 +108,9 @@ connections), the floorplan and scan target check with its bad cases, and
 (commit `813fdb9`).
 
 The whole sign-off, from a clean checkout to GDS, the command and the own
-checks, 93 minutes at eight threads (run route-7):
+checks: 93 minutes at eight threads with route-7's single ECO pass; the
+second pass added since took 30 more minutes in route-8, so about two hours
+now:
 
     make signoff
 
