@@ -195,7 +195,7 @@ module cpl_search
   assign lambda_start = (state == STREAM) && !started;
   assign swap_start = (state == SWAP) && !started;
   assign reduce_clear = lambda_start;
-  assign fetch_capture = (state == FETCH) && (fetch_count == 2'd2);
+  assign fetch_capture = swap_start;
 
   assign word_count = 7'((11'(tip_count) + 11'd7) >> 3);
 
@@ -406,9 +406,10 @@ module cpl_search
           end
         end
 
+        // the fetched word is on tip_rd_data in the first swap cycle, which the reduction passes on
         FETCH: begin
           fetch_count <= fetch_count + 1'b1;
-          if (fetch_count == 2'd2) begin
+          if (fetch_count == 2'd1) begin
             started <= 1'b0;
             state <= SWAP;
           end

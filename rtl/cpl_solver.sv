@@ -177,24 +177,19 @@ module cpl_solver (
   logic [22:0]         det_triple;
   logic [29:0]         scale_limit;
   logic                scale_fits;
-  logic                divide_y;
 
-  // divider, two quotient bits a cycle against 1, 2 and 3 times |Det|
+  // two dividers, x and y side by side, two quotient bits a cycle against 1, 2 and 3 times |Det|
   logic [2:0]          divide_count;
-  logic [37:0]         shifted;
-  logic [20:0]         remainder;
-  logic [15:0]         dividend_low;
-  logic [15:0]         quotient;
-  logic [22:0]         trial;
-  logic [20:0]         minus_one;
-  logic [20:0]         minus_two;
-  logic [20:0]         minus_three;
-  logic [1:0]          digit;
-  logic [20:0]         remainder_next;
-  logic [15:0]         rounded;
-  logic [14:0]         gradient_magnitude;
-  logic                gradient_negative;
-  logic signed [15:0]  neg_gradient;
+  logic [37:0]         shifted_x;
+  logic [37:0]         shifted_y;
+  logic [20:0]         remainder_x;
+  logic [20:0]         remainder_y;
+  logic [15:0]         dividend_x;
+  logic [15:0]         dividend_y;
+  logic [15:0]         quotient_x;
+  logic [15:0]         quotient_y;
+  logic [22:0]         step_x;
+  logic [22:0]         step_y;
 
   // swap
   logic signed [22:0]  lambda [3];
@@ -322,18 +317,18 @@ module cpl_solver (
         endcase
       end
 
-      // offset terms fill the multiplier while the y gradient is divided
+      // the z term of the offset fills the multiplier while the gradients are divided
       DIVIDE_RUN, OFFSET_MAC: begin
-        if (state == OFFSET_MAC || (divide_y && divide_count < 3'd2)) begin
+        if (state == OFFSET_MAC || divide_count == 3'd0) begin
           issue = 1'b1;
           issue_control.negate = 1'b1;
-          if (state == OFFSET_MAC) begin
-            a_select = A_NEG_GY;
-            b_select = B_Y0;
-          end else if (divide_count == 3'd0) begin
+          if (state == DIVIDE_RUN) begin
             a_select = A_POWER;
             b_select = B_Z0;
             issue_control.first = 1'b1;
+          end else if (step[0]) begin
+            a_select = A_NEG_GY;
+            b_select = B_Y0;
           end else begin
             a_select = A_NEG_GX;
             b_select = B_X0;
@@ -519,54 +514,52 @@ module cpl_solver (
   assign scale_fits = (30'(nx_magnitude) < scale_limit) && (30'(ny_magnitude) < scale_limit);
 
   // gradient = round(|N| 2^(15-s) / (2 |Det|)) = (floor(|N| 2^(15-s) / |Det|) + 1) / 2
-  assign shifted = 38'((divide_y || state == DIVIDE_END) ? ny_magnitude : nx_magnitude)
-                   << (4'd15 - {1'b0, plane_scale});
+  assign shifted_x = 38'(nx_magnitude) << (4'd15 - {1'b0, plane_scale});
+  assign shifted_y = 38'(ny_magnitude) << (4'd15 - {1'b0, plane_scale});
 
-  assign trial = {remainder, dividend_low[15:14]};
-  // remainders are below |Det|, so 21 bits of each difference suffice
-  assign minus_one = trial[20:0] - det_magnitude;
-  assign minus_two = trial[20:0] - {det_magnitude[19:0], 1'b0};
-  assign minus_three = trial[20:0] - det_triple[20:0];
-
-  always_comb begin
-    if (trial >= det_triple) begin
-      digit = 2'd3;
-      remainder_next = minus_three;
-    end else if (trial >= {1'b0, det_magnitude, 1'b0}) begin
-      digit = 2'd2;
-      remainder_next = minus_two;
-    end else if (trial >= {2'b00, det_magnitude}) begin
-      digit = 2'd1;
-      remainder_next = minus_one;
-    end else begin
-      digit = 2'd0;
-      remainder_next = trial[20:0];
+  // quotient digit and next remainder; remainders are below |Det|, so 21 bits of each difference suffice
+  function automatic logic [22:0] divide_step(input logic [22:0] trial, input logic [20:0] divisor,
+                                              input logic [22:0] divisor_triple);
+    if (trial >= divisor_triple) begin
+      return {2'd3, trial[20:0] - divisor_triple[20:0]};
+    end else if (trial >= {1'b0, divisor, 1'b0}) begin
+      return {2'd2, trial[20:0] - {divisor[19:0], 1'b0}};
+    end else if (trial >= {2'b00, divisor}) begin
+      return {2'd1, trial[20:0] - divisor};
     end
-  end
+    return {2'd0, trial[20:0]};
+  endfunction
 
-  assign rounded = 16'((17'(quotient) + 17'd1) >> 1);
-  assign gradient_magnitude = rounded[15] ? 15'h7FFF : rounded[14:0];
-  assign gradient_negative = (divide_y ? ny[23] : nx[23]) ^ det[21];
-  assign neg_gradient = gradient_negative ? $signed({1'b0, gradient_magnitude})
-                                          : -$signed({1'b0, gradient_magnitude});
+  function automatic logic signed [15:0] neg_gradient(input logic [15:0] quotient, input logic negative);
+    logic [15:0] rounded;
+    logic [14:0] magnitude;
+    rounded = 16'((17'(quotient) + 17'd1) >> 1);
+    magnitude = rounded[15] ? 15'h7FFF : rounded[14:0];
+    return negative ? $signed({1'b0, magnitude}) : -$signed({1'b0, magnitude});
+  endfunction
+
+  assign step_x = divide_step({remainder_x, dividend_x[15:14]}, det_magnitude, det_triple);
+  assign step_y = divide_step({remainder_y, dividend_y[15:14]}, det_magnitude, det_triple);
 
   always_ff @(posedge clk) begin
     case (state)
-      SCALE, DIVIDE_END: begin
-        remainder <= 21'(shifted[37:16]);
-        dividend_low <= shifted[15:0];
-        if (state == DIVIDE_END) begin
-          if (divide_y) begin
-            plane_neg_gy <= neg_gradient;
-          end else begin
-            plane_neg_gx <= neg_gradient;
-          end
-        end
+      SCALE: begin
+        remainder_x <= 21'(shifted_x[37:16]);
+        remainder_y <= 21'(shifted_y[37:16]);
+        dividend_x <= shifted_x[15:0];
+        dividend_y <= shifted_y[15:0];
       end
       DIVIDE_RUN: begin
-        remainder <= remainder_next;
-        dividend_low <= dividend_low << 2;
-        quotient <= {quotient[13:0], digit};
+        remainder_x <= step_x[20:0];
+        remainder_y <= step_y[20:0];
+        dividend_x <= dividend_x << 2;
+        dividend_y <= dividend_y << 2;
+        quotient_x <= {quotient_x[13:0], step_x[22:21]};
+        quotient_y <= {quotient_y[13:0], step_y[22:21]};
+      end
+      DIVIDE_END: begin
+        plane_neg_gx <= neg_gradient(quotient_x, nx[23] ^ det[21]);
+        plane_neg_gy <= neg_gradient(quotient_y, ny[23] ^ det[21]);
       end
       default: begin
       end
@@ -583,7 +576,6 @@ module cpl_solver (
       state <= IDLE;
       step <= '0;
       cross_step <= '0;
-      divide_y <= 1'b0;
       divide_count <= '0;
       plane_done <= 1'b0;
       plane_ok <= 1'b0;
@@ -617,7 +609,6 @@ module cpl_solver (
         end
         PLANE_WAIT: begin
           plane_scale <= '0;
-          divide_y <= 1'b0;
           if (step == 3'd1) begin
             state <= MAGNITUDE;
           end
@@ -646,12 +637,13 @@ module cpl_solver (
         DIVIDE_END: begin
           step <= '0;
           divide_count <= '0;
-          divide_y <= 1'b1;
-          state <= divide_y ? OFFSET_MAC : DIVIDE_RUN;
+          state <= OFFSET_MAC;
         end
         OFFSET_MAC: begin
-          step <= '0;
-          state <= OFFSET_WAIT;
+          if (step[0]) begin
+            step <= '0;
+            state <= OFFSET_WAIT;
+          end
         end
         OFFSET_WAIT: begin
           if (step == 3'd2) begin
