@@ -611,7 +611,8 @@ outline was fixed at RTL freeze on the netlist of commit ``667ad69``, whose
 cells take 756,543 um2 with scan flops and without synthesis buffers. The core
 is 2,211.36 x 1,383.48 um (3,059,372 um2) and the die 2,231.52 x 1,406.16 um
 (3,137,874 um2), with a margin of 10.08 um on the west and east and 11.34 um on
-the north and south. The macros take 680,220 um2. Every macro is placed R0 or MX with its pins facing
+the north and south. The outline stays as fixed for later netlists, so their
+utilization at the floorplan can differ slightly from 47%. The macros take 680,220 um2. Every macro is placed R0 or MX with its pins facing
 the logic that uses it, with a 20 um halo.
 
 .. list-table::

@@ -34,6 +34,10 @@ puts $derivation [format "outline at %.1f:1                           %7.1f x %.
 puts $derivation [format "floor from the macro plan                    %7.1f x %.1f um" $min_width $min_height]
 if {$core_width < $min_width} { set core_width [expr {$site_width * ceil($min_width / $site_width)}] }
 if {$core_height < $min_height} { set core_height [expr {$row_height * ceil($min_height / $row_height)}] }
+if {[llength $floorplan_core]} {
+  puts $derivation [format "derived                                      %7.1f x %.1f um" $core_width $core_height]
+  lassign $floorplan_core core_width core_height
+}
 puts $derivation [format "core                                         %7.1f x %.1f um, %.1f%% utilisation" \
   $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 close $derivation

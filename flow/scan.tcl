@@ -225,6 +225,21 @@ proc scan_fix_tail {chain domain} {
   return [concat [lreplace $chain $index $index] [list $last]]
 }
 
+# the first register of a chain takes scan_in, so it counts among the port
+# registers too. Route-8 started a chain on the tip store's capture register
+# u_tipstore.tip_rd_data[26], clocked 0.765 ns after the port registers' mean at
+# the slow corner; the head is the first register of the chain's order that is
+# neither behind a clock gate nor capturing an SRAM, where the chain has one
+proc scan_fix_head {chain} {
+  for {set index 0} {$index < [llength $chain]} {incr index} {
+    set inst [lindex $chain $index]
+    if {![scan_is_gated $inst] && ![scan_captures_macro $inst]} break
+  }
+  if {$index >= [llength $chain]} { return $chain }
+  set first [lindex $chain $index]
+  return [concat [list $first] [lreplace $chain $index $index]]
+}
+
 proc scan_link {chain input_net output_port} {
   set previous $input_net
   foreach inst $chain {
@@ -243,7 +258,7 @@ proc scan_stitch {chains} {
     dict lappend domains $root $inst
   }
   set report [open $::reports/scan_chains.txt w]
-  puts $report [format "%-10s %-16s %-16s %8s  %s" clock scan_in scan_out flops last]
+  puts $report [format "%-10s %-16s %-16s %8s  %s  %s" clock scan_in scan_out flops first last]
   dict for {clock spec} $chains {
     set inputs [dict get $spec inputs]
     set outputs [dict get $spec outputs]
@@ -254,10 +269,10 @@ proc scan_stitch {chains} {
     for {set index 0} {$index < $count} {incr index} {
       set first [expr {$index * $total / $count}]
       set last [expr {($index + 1) * $total / $count - 1}]
-      set chain [scan_fix_tail [scan_order [lrange $sorted $first $last]] $clock]
+      set chain [scan_fix_tail [scan_fix_head [scan_order [lrange $sorted $first $last]]] $clock]
       scan_link $chain [scan_input_net [lindex $inputs $index]] [lindex $outputs $index]
-      puts $report [format "%-10s %-16s %-16s %8d  %s" $clock [lindex $inputs $index] [lindex $outputs $index] \
-        [llength $chain] [[lindex $chain end] getName]]
+      puts $report [format "%-10s %-16s %-16s %8d  %s  %s" $clock [lindex $inputs $index] [lindex $outputs $index] \
+        [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
     }
     dict unset domains $clock
   }

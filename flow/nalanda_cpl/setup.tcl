@@ -11,6 +11,9 @@ set synth_adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 set floorplan_utilisation 0.47
 set floorplan_utilisation_tolerance 0.03
 set floorplan_aspect 1.6
+# the outline derived at RTL freeze (commit 667ad69) stays for later netlists, so the
+# abstract and pin positions hold; an empty list derives it again
+set floorplan_core {2211.36 1383.48}
 set floorplan_margin 10.0
 set pin_spacing 2.0
 set macro_halo 20.0
@@ -37,6 +40,10 @@ set place_routability_driven 1
 set place_pad 1
 set place_lane_regions 0
 set place_lane_region_type INCLUSIVE
+# registers that capture macro outputs sit this far outside the macro's halo,
+# in as many rows as a 16.8 um scan flop needs at the 64x64 macro's 11.2 um pin pitch
+set place_capture_gap 1.0
+set place_capture_rows 2
 
 # clock tree
 set cts_cluster_size 8
