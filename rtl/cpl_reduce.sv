@@ -16,7 +16,7 @@ module cpl_reduce
   output logic [8:0]             min_index,
   output logic signed [15:0]     max_lift,
 
-  // entering tip word from a read of min_index, passed through in the capture cycle
+  // entering tip word, taken from a read of min_index
   input  logic                   fetch_capture,
   input  logic [255:0]           tip_rd_data,
   output logic [31:0]            entering_tip
@@ -71,7 +71,6 @@ module cpl_reduce
   logic                    best_valid;
   logic signed [22:0]      min_q;
   logic                    best_done;
-  logic [31:0]             entering_held;
 
   // stage 1: each four lanes into one
   always_comb begin
@@ -161,10 +160,8 @@ module cpl_reduce
 
   always_ff @(posedge clk) begin
     if (fetch_capture) begin
-      entering_held <= tip_rd_data[32*min_index[2:0] +: 32];
+      entering_tip <= tip_rd_data[32*min_index[2:0] +: 32];
     end
   end
-
-  assign entering_tip = fetch_capture ? tip_rd_data[32*min_index[2:0] +: 32] : entering_held;
 
 endmodule

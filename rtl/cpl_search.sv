@@ -148,6 +148,8 @@ module cpl_search
   logic                fetch_capture;
   logic [31:0]         entering_tip;
   logic [1:0]          fetch_count;
+  logic                read_en;
+  logic [5:0]          read_addr;
 
   // extreme slot multiplexers
   assign tip_a = extreme_tip[select_a];
@@ -195,7 +197,12 @@ module cpl_search
   assign lambda_start = (state == STREAM) && !started;
   assign swap_start = (state == SWAP) && !started;
   assign reduce_clear = lambda_start;
-  assign fetch_capture = swap_start;
+  assign fetch_capture = (state == FETCH) && (fetch_count == 2'd1);
+
+  // the banks read min_index's word throughout the drain, so the word of the
+  // entering tip is read in the cycle that the reduction ends
+  assign tip_rd_en = read_en || (state == DRAIN);
+  assign tip_rd_addr = (state == DRAIN) ? min_index[8:3] : read_addr;
 
   assign word_count = 7'((11'(tip_count) + 11'd7) >> 3);
 
@@ -216,8 +223,8 @@ module cpl_search
       load_slot <= '0;
       solver_enable <= 1'b0;
       lane_enable <= 1'b0;
-      tip_rd_en <= 1'b0;
-      tip_rd_addr <= '0;
+      read_en <= 1'b0;
+      read_addr <= '0;
       read_stream <= 1'b0;
       read_half <= 1'b0;
       read_last <= 1'b0;
@@ -229,14 +236,14 @@ module cpl_search
     end else begin
       search_done <= 1'b0;
       issue_phase <= !issue_phase;
-      tip_rd_en <= 1'b0;
+      read_en <= 1'b0;
       read_stream <= 1'b0;
       case (state)
         IDLE: begin
           solver_enable <= 1'b0;
           issue_phase <= 1'b0;
-          tip_rd_en <= report_rd_en;
-          tip_rd_addr <= report_rd_addr;
+          read_en <= report_rd_en;
+          read_addr <= report_rd_addr;
           if (tips_done) begin
             passes <= '0;
             area_found <= 1'b0;
@@ -353,8 +360,8 @@ module cpl_search
             if (plane_ok) begin
               lane_enable <= 1'b1;
               passes <= passes + 1'b1;
-              tip_rd_en <= 1'b1;
-              tip_rd_addr <= '0;
+              read_en <= 1'b1;
+              read_addr <= '0;
               read_stream <= 1'b1;
               read_half <= 1'b0;
               read_last <= (word_count == 7'd1) && (LANES == 8);
@@ -371,18 +378,18 @@ module cpl_search
           if (read_last) begin
             state <= DRAIN;
           end else begin
-            tip_rd_en <= 1'b1;
+            read_en <= 1'b1;
             read_stream <= 1'b1;
             if (LANES == 8 || read_half) begin
-              tip_rd_addr <= tip_rd_addr + 1'b1;
+              read_addr <= read_addr + 1'b1;
               read_half <= 1'b0;
             end else begin
               read_half <= 1'b1;
             end
             if (LANES == 8) begin
-              read_last <= (7'(tip_rd_addr) + 7'd2 == word_count);
+              read_last <= (7'(read_addr) + 7'd2 == word_count);
             end else begin
-              read_last <= !read_half && (7'(tip_rd_addr) + 7'd1 == word_count);
+              read_last <= !read_half && (7'(read_addr) + 7'd1 == word_count);
             end
           end
         end
@@ -398,15 +405,12 @@ module cpl_search
               status <= (plane_scale == 3'd0) ? 3'd4 : 3'd3;
               state <= FINISH;
             end else begin
-              tip_rd_en <= 1'b1;
-              tip_rd_addr <= min_index[8:3];
               fetch_count <= '0;
               state <= FETCH;
             end
           end
         end
 
-        // the fetched word is on tip_rd_data in the first swap cycle, which the reduction passes on
         FETCH: begin
           fetch_count <= fetch_count + 1'b1;
           if (fetch_count == 2'd1) begin
@@ -470,7 +474,7 @@ module cpl_search
 
   always_ff @(posedge clk) begin
     data_half <= {data_half[0], read_half};
-    data_addr[0] <= tip_rd_addr;
+    data_addr[0] <= read_addr;
     data_addr[1] <= data_addr[0];
   end
 
