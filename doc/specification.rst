@@ -551,11 +551,14 @@ level treat each port group as one arrival.
 Every register is on a scan chain. Eight chains on ``core_clk`` run from
 ``scan_in[i]`` to ``scan_out[i]`` and one on ``ring_clk`` from ``scan_ring_in``
 to ``scan_ring_out``. No chain mixes clocks, so no lockup latch is needed, and
-no chain ends on a synchronizer's first stage. The last register of a chain
-drives ``scan_out`` and so counts among the port registers whose clock
-arrivals the skew bound holds: where its chain allows, it is neither behind a
-clock gate nor a register that captures an SRAM's output, since those sit on
-the tree's longer branches. The chains are stitched by placement. In the RTL the scan outputs are tied low. Clock gates with a test
+no chain ends on a synchronizer's first stage. The first register of a chain
+takes ``scan_in`` and the last drives ``scan_out``, so both count among the
+port registers whose clock arrivals the skew bound holds. Where its chain
+allows, neither is behind a clock gate nor a register that captures an SRAM's
+output, since those sit on the tree's longer branches. The chains are stitched
+by placement, each in a strip of the core that it runs up on the east side and
+back down on the west, so that both ends lie at the strip's south end, away
+from the tip banks, whose registers the clock reaches late. In the RTL the scan outputs are tied low. Clock gates with a test
 enable driven by ``scan_en`` sit on each lane and on the solver.
 
 The crossings are the two handshakes and the resets. Each crossing signal
@@ -613,7 +616,9 @@ is 2,211.36 x 1,383.48 um (3,059,372 um2) and the die 2,231.52 x 1,406.16 um
 (3,137,874 um2), with a margin of 10.08 um on the west and east and 11.34 um on
 the north and south. The outline stays as fixed for later netlists, so their
 utilization at the floorplan can differ slightly from 47%. The macros take 680,220 um2. Every macro is placed R0 or MX with its pins facing
-the logic that uses it, with a 20 um halo.
+the logic that uses it, with a 20 um halo. A register that captures a macro
+output is placed beside that pin, just outside the halo, because the 64x64
+macro drives at most 64 fF.
 
 .. list-table::
    :header-rows: 1

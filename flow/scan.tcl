@@ -167,7 +167,12 @@ proc scan_drop_tie {net} {
   odb::dbNet_destroy $net
 }
 
-# serpentine order inside a strip: down its west half, back up its east half
+# serpentine order inside a strip: up its east half, back down its west half.
+# Both ends of a chain count among the port registers, and they sit at the
+# strip's south end, where the tree's branches are short: the route-9 trial
+# clocked the registers there 2.6 to 2.8 ns after the clock edge at the slow
+# corner, and those between and beside the tip banks, where the chains of the
+# north-first order ended, 3.0 to 3.8 ns after it
 proc scan_order {flops} {
   if {![llength $flops]} { return {} }
   set xs [lmap inst $flops {lindex [scan_location $inst] 0}]
@@ -178,8 +183,8 @@ proc scan_order {flops} {
     set y [lindex [scan_location $inst] 1]
     if {$x < $middle} { lappend west [list $y $inst] } else { lappend east [list $y $inst] }
   }
-  set order [lmap entry [lsort -integer -decreasing -index 0 $west] {lindex $entry 1}]
-  lappend order {*}[lmap entry [lsort -integer -index 0 $east] {lindex $entry 1}]
+  set order [lmap entry [lsort -integer -index 0 $east] {lindex $entry 1}]
+  lappend order {*}[lmap entry [lsort -integer -decreasing -index 0 $west] {lindex $entry 1}]
   return $order
 }
 

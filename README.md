@@ -26,15 +26,17 @@ goal as the bench measures it. `runs/route8.rst` says what each needs next.
 The RTL was frozen at commit `667ad69`, which registers each lane's tip word on
 entry (the route-4 record asked for it: the read bus from the tip store into
 the lanes missed setup by 1.085 ns). Later RTL changes need a reason from a
-report, a review or a failing test. One has been made since:
+report, a review or a failing test. These have been made since:
 
 | Commit | Change | Reason |
 |---|---|---|
-| `b99d777` | both gradients divided side by side, entering tip passed on as the tip store returns it | sign-off goals check, route-8: `search_cycles_beyond_streaming: 1608 (at most 1476)` |
+| `b99d777` | both gradients divided side by side | sign-off goals check, route-8: `search_cycles_beyond_streaming: 1608 (at most 1476)` |
+| `f03fe7d` | the entering tip's word read in the cycle that the reduction ends | as above |
 
-It shortens each pass by 8 or 9 cycles, so the workload's search takes 3,513
+Each pass is 8 or 9 cycles shorter, so the workload's search takes 3,513
 cycles at the ports (1,465 beyond streaming) instead of 3,656, for 962 more
-cells in the solver. The outline was fixed on the netlist of `667ad69` for
+cells in the solver. `b99d777` also passed the word straight into the solver,
+which a trial global route timed at -5.8 ns; `f03fe7d` took that out. The outline was fixed on the netlist of `667ad69` for
 47% utilization, cells and macros over the core, at 1.6:1 west to east, and
 the flow keeps it for later netlists (`floorplan_core` in the setup):
 
