@@ -11,10 +11,13 @@ flow_load $flow_dir/[expr {$pass == 1 ? "5_route" : "5_eco"}].odb
 flow_read_extracted $flow_dir/5_eco.input
 flow_report_timing 5_eco_before_$pass
 
+# routing the repaired nets again took 0.05 to 0.11 ns of setup slack in each
+# of route-9's two passes and left -0.049 ns, so setup is repaired to a margin
+set eco_setup_margin 0.15
 set failing 0
 foreach corner {slow fast} {
   foreach side {max min} {
-    if {[flow_slack $corner $side] < 0} { set failing 1 }
+    if {[flow_slack $corner $side] < ($side eq "max" ? $eco_setup_margin : 0)} { set failing 1 }
   }
 }
 
@@ -48,7 +51,7 @@ if {$failing || $antennas > 0 || $electrical > 0} {
   estimate_parasitics -placement
   flow_read_extracted $flow_dir/5_eco.input
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-  repair_timing -setup -setup_margin $repair_setup_margin -max_utilization $repair_max_utilisation
+  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_utilisation
   repair_timing -hold -hold_margin $repair_hold_margin -max_utilization $repair_max_utilisation
 
   # only new and resized cells move
