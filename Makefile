@@ -169,6 +169,55 @@ signoff: final
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
+# hand-off views of the final database: GDS, abstract LEF, Liberty at the slow
+# and fast corners, netlist, extracted parasitics at both corners, the SDC of
+# each mode and the pin order. The Liberty views are written one corner to a
+# session and the sessions one after another: of four view sessions started
+# side by side here once, the fast one wrote the slow corner's delays (three
+# repeats side by side did not, and the cause was not found), and the check
+# refuses such a view
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CHECK = python3 scripts/handoff_check.py --top $(DESIGN) --pin-order flow/$(DESIGN)/pin_order.txt \
+  --def $(FLOW_DIR)/6_final.def
+
+.PHONY: handoff handoff-views handoff-check handoff-bad
+
+handoff: handoff-views
+	$(MAKE) --no-print-directory handoff-check handoff-bad
+
+handoff-views: $(FLOW_DIR)/6_final.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	VIEW=lef VIEW_OUT=$(HANDOFF_DIR) $(RUN) 7_view_lef $(OPENROAD) flow/views.tcl
+	for corner in slow fast; do \
+	  VIEW=lib VIEW_CORNER=$$corner VIEW_OUT=$(HANDOFF_DIR) $(RUN) 7_view_lib_$$corner $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+	for mode in func shift; do \
+	  VIEW=sdc VIEW_MODE=$$mode VIEW_OUT=$(HANDOFF_DIR) $(RUN) 7_view_sdc_$$mode $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
+	for corner in slow fast; do cp $(FLOW_DIR)/6_final.$$corner.spef $(HANDOFF_DIR)/$(DESIGN).$$corner.spef; done
+	cp flow/$(DESIGN)/pin_order.txt $(HANDOFF_DIR)/pin_order.txt
+
+handoff-check:
+	$(HANDOFF_CHECK) $(HANDOFF_DIR) | tee $(FLOW_DIR)/reports/handoff_check.txt
+
+# each bad case changes one view in a linked copy of the hand-off, which the
+# check must refuse with the case's expected line
+handoff-bad:
+	for bad in tests/cases/handoff_bad/*.py; do \
+	  expected=$$(sed -n 's/^# expect: //p' $$bad); \
+	  [ -n "$$expected" ] || { echo "$$bad has no '# expect:' line"; exit 1; }; \
+	  copy=$(HANDOFF_DIR).bad; rm -rf $$copy; cp -rs $$(realpath $(HANDOFF_DIR)) $$copy; \
+	  log=$(FLOW_DIR)/logs/handoff_bad_$$(basename $$bad .py).log; \
+	  python3 $$bad $$copy > $$log 2>&1 || { echo "$$bad could not change the copy, see $$log"; exit 1; }; \
+	  if $(HANDOFF_CHECK) $$copy >> $$log 2>&1; then echo "handoff check passed $$bad, which must fail"; exit 1; fi; \
+	  grep -q -- "$$expected" $$log || { echo "handoff check failed $$bad without '$$expected', see $$log"; exit 1; }; \
+	  echo "handoff check fails $$bad as expected: $$expected"; \
+	done; \
+	rm -rf $(HANDOFF_DIR).bad
+
 # verification and continuous integration
 .PHONY: ci model-test bench early
 
