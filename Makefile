@@ -189,6 +189,8 @@ handoff-views: $(FLOW_DIR)/6_final.gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	VIEW=lef VIEW_OUT=$(HANDOFF_DIR) $(RUN) 7_view_lef $(OPENROAD) flow/views.tcl
+	python3 flow/lef_antenna.py $(FLOW_DIR)/reports/handoff_abstract.lef $(FLOW_DIR)/reports/handoff_ports.txt \
+	  $(HANDOFF_DIR)/$(DESIGN).lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 	for corner in slow fast; do \
 	  VIEW=lib VIEW_CORNER=$$corner VIEW_OUT=$(HANDOFF_DIR) $(RUN) 7_view_lib_$$corner $(OPENROAD) flow/views.tcl || exit 1; \
 	done
@@ -200,19 +202,26 @@ handoff-views: $(FLOW_DIR)/6_final.gds
 	for corner in slow fast; do cp $(FLOW_DIR)/6_final.$$corner.spef $(HANDOFF_DIR)/$(DESIGN).$$corner.spef; done
 	cp flow/$(DESIGN)/pin_order.txt $(HANDOFF_DIR)/pin_order.txt
 
+# both checks run on a folder, and either one fails it
+handoff_verify = status=0; $(HANDOFF_CHECK) $(1) || status=1; \
+  HANDOFF_DIR=$(1) HANDOFF_TOP=$(DESIGN) openroad -no_init -exit scripts/handoff_read.tcl 2>&1 | grep -E '^(PASS|FAIL) ' || status=1; \
+  [ $$status -eq 0 ]
+
 handoff-check:
-	$(HANDOFF_CHECK) $(HANDOFF_DIR) | tee $(FLOW_DIR)/reports/handoff_check.txt
+	mkdir -p $(FLOW_DIR)/reports
+	{ $(call handoff_verify,$(HANDOFF_DIR)); } | tee $(FLOW_DIR)/reports/handoff_check.txt
 
 # each bad case changes one view in a linked copy of the hand-off, which the
 # check must refuse with the case's expected line
 handoff-bad:
+	mkdir -p $(FLOW_DIR)/logs
 	for bad in tests/cases/handoff_bad/*.py; do \
 	  expected=$$(sed -n 's/^# expect: //p' $$bad); \
 	  [ -n "$$expected" ] || { echo "$$bad has no '# expect:' line"; exit 1; }; \
 	  copy=$(HANDOFF_DIR).bad; rm -rf $$copy; cp -rs $$(realpath $(HANDOFF_DIR)) $$copy; \
 	  log=$(FLOW_DIR)/logs/handoff_bad_$$(basename $$bad .py).log; \
 	  python3 $$bad $$copy > $$log 2>&1 || { echo "$$bad could not change the copy, see $$log"; exit 1; }; \
-	  if $(HANDOFF_CHECK) $$copy >> $$log 2>&1; then echo "handoff check passed $$bad, which must fail"; exit 1; fi; \
+	  if { $(call handoff_verify,$$copy); } >> $$log 2>&1; then echo "handoff check passed $$bad, which must fail"; exit 1; fi; \
 	  grep -q -- "$$expected" $$log || { echo "handoff check failed $$bad without '$$expected', see $$log"; exit 1; }; \
 	  echo "handoff check fails $$bad as expected: $$expected"; \
 	done; \

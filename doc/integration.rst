@@ -21,8 +21,9 @@ bad inputs in ``tests/cases/handoff_bad/``):
      - the layout, streamed with the kit's layer map, the SRAMs and cells
        merged in
    * - ``nalanda_cpl.lef``
-     - the abstract: outline, signal pins, the supplies on TopMetal1 and
-       obstructions on Metal1 to TopMetal1 over the whole block
+     - the abstract: outline, signal pins with their antenna values, the
+       supplies on TopMetal1 and obstructions on the layers that the block
+       uses
    * - ``nalanda_cpl_slow.lib``, ``nalanda_cpl_fast.lib``
      - timing models at 1.08 V, 125 C and at 1.32 V, -40 C, in ``func``
        mode, from the final database and its extracted parasitics
@@ -52,6 +53,14 @@ How the views are made
 - The models hold the functional mode only: ``scan_en`` and ``test_mode`` are
   held low and have no arcs. Shift at the top is timed from the netlist,
   the parasitics and ``nalanda_cpl.shift.sdc``.
+- OpenROAD writes the abstract without antenna values, so a top would not
+  see the gates behind a pin and could pass a long wire that breaks the
+  antenna rule in the GDS. ``flow/lef_antenna.py`` gives each input the gate
+  area of the cell inputs on its net inside the block and each pin the
+  diffusion area of the cell outputs and diodes on it, from the cells' LEF.
+  The block's own wire between the pin and those cells is not counted.
+- ``scripts/handoff_read.tcl`` reads the abstract and both Liberty views back
+  into OpenROAD, as a top would, and fails on any warning.
 - OpenSTA writes ``VDD`` and ``VSS`` into the models as input pins without
   arcs. A top that reads the models should leave them out of its signal
   checks.

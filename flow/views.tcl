@@ -1,5 +1,6 @@
 # Hand-off views of the final database, one kind or corner per session:
-#   VIEW=lef              abstract LEF of the block
+#   VIEW=lef              abstract LEF of the block, without antenna values,
+#                         and the cell pins that each signal pin meets
 #   VIEW=lib  VIEW_CORNER=slow|fast   Liberty timing model at that corner, from
 #                         its extracted parasitics, in functional mode
 #   VIEW=sdc  VIEW_MODE=func|shift    the mode's constraints, written out whole
@@ -22,7 +23,19 @@ switch -- $view {
   lef {
     views_read_corner slow
     read_db $database
-    write_abstract_lef -bloat_occupied_layers $out/$design_top.lef
+    write_abstract_lef -bloat_occupied_layers $flow_dir/reports/handoff_abstract.lef
+    # what each signal pin meets inside the block, for the pins' antenna
+    # values, which the abstract leaves out (flow/lef_antenna.py adds them)
+    set ports [open $flow_dir/reports/handoff_ports.txt w]
+    foreach bterm [[flow_block] getBTerms] {
+      if {[$bterm getSigType] ne "SIGNAL"} { continue }
+      puts $ports "pin [$bterm getName] [$bterm getIoType]"
+      foreach iterm [[$bterm getNet] getITerms] {
+        set mterm [$iterm getMTerm]
+        puts $ports "  [[$mterm getMaster] getName] [$mterm getName] [$mterm getIoType]"
+      }
+    }
+    close $ports
   }
   lib {
     set corner $::env(VIEW_CORNER)

@@ -6,7 +6,8 @@ usage: handoff_check.py DIR --top NAME --pin-order FILE --def FILE
 DIR holds the views that 'make handoff' writes: NAME.gds, NAME.lef,
 NAME_slow.lib, NAME_fast.lib, NAME.v, NAME.slow.spef, NAME.fast.spef,
 NAME.func.sdc, NAME.shift.sdc and pin_order.txt. The check fails when a view
-is missing or empty, when the pins of the LEF, the Liberty views, the netlist
+is missing or empty, when an input of the abstract has no antenna gate area
+or an output no diffusion area, when the pins of the LEF, the Liberty views, the netlist
 and the pin order differ in name or direction, when the LEF or GDS outline is
 not the die of the final DEF, when a Liberty view lacks a clock, an
 output's clock-to-output arc, an input's setup arc (scan_en and test_mode are
@@ -174,7 +175,10 @@ def lef_macro(text, top):
     for name, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
         direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
         use = re.search(r"USE\s+(\w+)", pin_body)
-        pins[name] = (direction.group(1).lower() if direction else None, use.group(1) if use else None)
+        gate = re.search(r"ANTENNAGATEAREA\s+([\d.]+)", pin_body)
+        diff = re.search(r"ANTENNADIFFAREA\s+([\d.]+)", pin_body)
+        pins[name] = (direction.group(1).lower() if direction else None, use.group(1) if use else None,
+                      float(gate.group(1)) if gate else 0.0, float(diff.group(1)) if diff else 0.0)
     return (float(size.group(1)), float(size.group(2))) if size else None, pins
 
 
@@ -246,6 +250,12 @@ def main():
            f"missing: {sorted(expected - signal_pins)[:5]}; supplies {supplies}")
     wrong = [name for name in signal_pins & set(ports) if lef_pins[name][0] != ports[name]]
     report(not wrong, "lef directions", "as the netlist" if not wrong else f"differ: {sorted(wrong)[:5]}")
+
+    bare = [name for name in sorted(signal_pins)
+            if (lef_pins[name][0] == "input" and lef_pins[name][2] <= 0.0)
+            or (lef_pins[name][0] == "output" and lef_pins[name][3] <= 0.0)]
+    report(not bare, "lef antenna", "every input has a gate area, every output a diffusion area"
+           if not bare else f"{len(bare)} pins without, first {bare[:5]}")
 
     tops, outline = gds_outline(paths["gds"], top)
     report(tops == [top] and all(abs(a - b) < 0.001 for a, b in zip(outline, die)), "gds outline",

@@ -86,7 +86,7 @@ reach the plan's number.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench, scan shift and four-state benches |
 | `model/` | reference model, case generator and model tests |
@@ -147,6 +147,13 @@ only when the content of its inputs changes:
 The own checks alone, on the final database: `make own-checks`, or
 `scan-shift`, `four-state`, `port-targets` and their `-bad` targets.
 
+The hand-off views of the final database (GDS, abstract LEF, Liberty at the
+slow and fast corners, scan-inserted netlist, SPEF at both corners, SDC of
+both modes, pin order) go to `build/handoff/`, checked against one another
+and the pin order (`doc/integration.rst`):
+
+    make handoff
+
 ## Sign-off notes
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
@@ -159,6 +166,8 @@ The project's own scripts cover what the command does not measure:
 | `scripts/port_targets.tcl` | utilization and outline, clock skew and insertion delay at the port registers, pin sides and order |
 | `scripts/passthrough_latency.py` | flops on every west-to-east path of the netlist |
 | `scripts/check_floorplan.tcl` | placed design against the floorplan and scan targets, in CI |
+| `scripts/handoff_check.py` | hand-off views present, their pins, directions and outline alike, antenna values on the abstract's pins, both Liberty corners distinct, both modes' clocks |
+| `scripts/handoff_read.tcl` | the abstract and both Liberty views read back into OpenROAD without a warning |
 
 Each has bad inputs in `tests/cases/` that it must refuse. The scan outputs
 carry unknown scan data after a reset, since the chains end on datapath
