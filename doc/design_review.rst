@@ -66,8 +66,9 @@ the RTL at LANES 4, apart from ``test=format``.
      - serious
      - 11-bit pixel counter, format faults drop the frame under their own
        status bits and labeling stops to the next start of frame.
-     - ``dr5_format`` case in run ``test=format``, which fails on the frame of
-       1,100-pixel rows and is listed in ``tb/pending``
+     - ``dr5_format`` case in run ``test=format``. It failed on the frame of
+       1,100-pixel rows until the bench's pair index took a stride of 1,024
+       (``bff8ee6``), and has passed since (route-11's bench check)
    * - DR-6
      - Lane channels of 140 um under the tip banks reach 85 to 120% density.
      - serious

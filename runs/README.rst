@@ -93,10 +93,52 @@ extraction. Records are in this folder.
      - 0
      - 0, DRC and LVS pass, no antenna net
      - 906,487 placed
+   * - route-9
+     - f03fe7d
+     - 4
+     - final and GDS with ECO, whole sign-off, own checks, one command
+     - -0.049 (sign-off, 9 endpoints)
+     - not kept
+     - +0.029
+     - 0
+     - 0, DRC and LVS pass, no antenna net
+     - 923,702 placed
+   * - route-10
+     - ce19c88, see below
+     - 4
+     - final and GDS with ECO, whole sign-off, own checks
+     - met (sign-off)
+     - 0
+     - met (sign-off); +0.021 in the flow
+     - 0
+     - 0, DRC and LVS pass, no antenna net
+     - 923,584 placed
+   * - route-11
+     - f79abfb
+     - 4
+     - final and GDS with ECO, whole sign-off, own checks, one command; hand-off views
+     - +0.243 (sign-off)
+     - 0
+     - +0.021
+     - 0
+     - 0, DRC and LVS pass, no antenna net
+     - 923,584 placed
 
-``signoff.csv`` holds the main figures of route-7, written by ``signoff run
+``signoff.csv`` holds the main figures of route-11, written by ``signoff run
 --record`` in that run's build (``make signoff RECORD=1``), against which the
-command's ``record`` check compares later runs; route-8 passed that check.
+command's ``record`` check compares later runs. It held route-7's before, and
+route-8 passed that check.
+
+Route-10 ran in a clean clone of ``ce19c88``, which was brought forward to
+``fc62d5f`` (the ECO's setup margin) during its detailed route, before its ECO
+stage began, and to ``d11e7e3`` (the pending rows emptied) before its sign-off;
+a first sign-off attempt on it was stopped after the early checks. Its
+sign-off gave SIGNOFF PASS with 28 checks passed. Its build, reports and
+``signoff.csv`` were lost when the machine was replaced, so its row keeps only
+the figures written down at the time, and route-11 repeats it as one command
+from one commit.
 
 Records: ``trial.rst`` (rows trial-8 and trial-4), ``route.rst`` (route-4),
-``route5.rst`` (route-5), ``route6.rst`` (route-6), ``route7.rst`` (route-7), ``route8.rst`` (route-8).
+``route5.rst`` (route-5), ``route6.rst`` (route-6), ``route7.rst`` (route-7),
+``route8.rst`` (route-8), ``route9.rst`` (route-9), ``route11.rst``
+(route-11).

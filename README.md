@@ -8,18 +8,14 @@ plane over up to 512 tips and reports every tip's lift, the coplanarity and a
 verdict on a valid/ready stream. It is one flat IHP SG13G2 block, `nalanda_cpl`,
 at 115 MHz, with eight SRAM macros.
 
-![routed layout, run route-8](runs/route8_layout.png)
+![routed layout, run route-11](runs/route11_layout.png)
 
-The design is not signed off. One `make signoff` from a clean checkout has
-run end to end, through the ECO stage, the command's whole run and the own
-checks, in 93 minutes at eight threads (run route-7, commit `813fdb9`). A
-second ECO pass, added since and run on route-7's routed database (run
-route-8, commit `290ca74`), cleared its antenna net and its slew misses. In
-route-8 setup (+0.182 ns) and hold (+0.085 ns) are met in both modes at every
-corner, DRC and LVS pass, no net breaks an antenna rule, and the own checks
-pass. What fails is open in `signoff/pending` with its figure: one SRAM output
-at 65.1 fF against 64, the clock skew of 4 port registers, and the search-time
-goal as the bench measures it. `runs/route8.rst` says what each needs next.
+The design is signed off: one `make signoff` from a clean checkout of commit
+`f79abfb` ran end to end, through the ECO stage, the command's whole run in
+both modes at every corner and the own checks, and the command gave SIGNOFF
+PASS with every own check passing (run route-11, 230 minutes at eight
+threads). `signoff/pending` is empty. `runs/route11.rst` gives the tool's
+lines, the thin margins and the three surviving mutants.
 
 ## RTL freeze
 
@@ -53,34 +49,34 @@ own figures are marked as such.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner, setup | 8.695 ns, 0.26 ns uncertainty, 5% OCV | +0.182 ns, met in both modes at every corner (sign-off); +0.208 ns in route-7 | route-8 |
-| hold, fast corner | met, 50 ps uncertainty | +0.085 ns, met in both modes at every corner (sign-off); +0.011 ns in route-7 | route-8 |
-| ring clock and scan shift | 25 MHz | met (sign-off, modes func and shift) | route-7 |
-| port budgets | west 3.5 ns, east 3.9 ns, report 4.3 ns, ring 16 ns | met; the sign-off's sdc check holds the constraints to them | route-7 |
-| clock skew at the port registers | 0.30 ns in each port group (own); 0.5 ns from the mean (sign-off) | at most 0.198 ns in a group (report input, slow) by the own check; sign-off 0.765 ns at 4 of 151 port registers in the tip store (pending) | route-8 |
-| clock insertion at the port registers | at most 3.0 ns (own) | 2.691 ns slow, 1.271 ns fast at most | route-7 |
-| clock slew | 150 ps at the typical corner (sign-off) | met | route-7 |
-| pass-through latency, pin to pin | constant, at most 7 cycles | 6 cycles in every bench run; 7 flops on every loop-free west-to-east path of the routed netlist (paths through the registers that feed back on themselves, into east_tip and east_label, are listed and left out) | route-7 |
-| outline | 1.6:1, west to east, 47% at freeze | core 2,211.36 x 1,383.48 um, 1.598:1; 47.0% at the floorplan, 51.8% routed | route-7 |
-| edges and pin order | west, east, north as specified, none south | every pin on its edge and in the order of pin_order.txt (west 31, east 77, north 28) | route-7 |
-| layers | Metal1 to Metal5 for signals | routing check passes with Metal5 as the top signal layer | route-7 |
-| static IR drop | 3% per rail | 0.09% VDD, 0.10% VSS, ideal feed at every TopMetal1 pin | route-7 |
-| power | not specified | 51.0 mW on the workload | route-7 |
-| DRC, LVS | clean, no waiver | DRC passes (862 rules of the kit's KLayout deck, density not checked); LVS passes | route-7 |
-| antennas | none | none (route-7: 1 net at ratio 357.6) | route-8 |
-| slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met; tip bank 3's A_DOUT[63] at 65.1 fF against 64 (pending); route-7 had 8 pins over the slew limit and 2 over a capacitance limit | route-8 |
-| scan | 8 chains on core_clk, 1 on ring_clk | every chain shifts at its traced length, 662 or 663 flops on core_clk and 269 on ring_clk | route-7 |
-| four-state after reset | no control output unknown | every control output known in test and functional mode; scan outputs carry unknown scan data | route-7 |
-| size | about 32,000 cells | 56,017 cells after synthesis, 62,148 placed | route-7 |
-| coverage, lines and branches | 90% | 98.5% lines, 97.6% branches | route-7 |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | route-7 |
-| pixel rate, frames dropped | 2 pixels a cycle, none | 2.0, 0 | bench, workload |
-| search of 512 tips, 16 passes | 16 x 512 / LANES + 1,476 cycles | 3,656 cycles at the ports, drain and extraction included (pending) | bench, workload |
+| core clock, slow corner, setup | 8.695 ns, 0.26 ns uncertainty, 5% OCV | +0.243 ns, TNS 0, met in both modes at every corner (sign-off); +0.231 ns in the flow | route-11 |
+| hold, fast corner | met, 50 ps uncertainty | +0.021 ns, met in both modes at every corner (sign-off) | route-11 |
+| ring clock and scan shift | 25 MHz | met (sign-off, modes func and shift); shift setup +18.5 ns slow | route-11 |
+| port budgets | west 3.5 ns, east 3.9 ns, report 4.3 ns, ring 16 ns | met; the sign-off's sdc check holds the constraints to them | route-11 |
+| clock skew at the port registers | 0.30 ns in each port group (own); 0.5 ns from the mean (sign-off) | at most 0.240 ns in a group (report input, slow) by the own check; sign-off 0.271 ns, 0 of 151 port registers over | route-11 |
+| clock insertion at the port registers | at most 3.0 ns (own) | 2.939 ns slow, 1.385 ns fast at most (report input) | route-11 |
+| clock slew | 150 ps at the typical corner (sign-off) | 86.0 ps | route-11 |
+| pass-through latency, pin to pin | constant, at most 7 cycles | 6 cycles in every bench run; 7 flops on every loop-free west-to-east path of the routed netlist (paths through the registers that feed back on themselves, into east_tip and east_label, are listed and left out) | route-11 |
+| outline | 1.6:1, west to east, 47% at freeze | core 2,211.36 x 1,383.48 um, 1.598:1; 47.3% at the floorplan, 52.4% routed | route-11 |
+| edges and pin order | west, east, north as specified, none south | every pin on its edge and in the order of pin_order.txt (west 31, east 77, north 28) | route-11 |
+| layers | Metal1 to Metal5 for signals | routing check passes with Metal5 as the top signal layer; no global-route overflow | route-11 |
+| static IR drop | 3% per rail | 0.129% VDD, 0.130% VSS, ideal feed at every TopMetal1 pin | route-11 |
+| power | not specified | 51.8 mW on the workload (typical corner) | route-11 |
+| DRC, LVS | clean, no waiver | DRC passes (862 rules of the kit's KLayout deck, density not checked); LVS passes with the SRAMs as black boxes | route-11 |
+| antennas | none | none | route-11 |
+| slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 1.467 ns against 1.5, worst SRAM output load 17.2 fF against 64 | route-11 |
+| scan | 8 chains on core_clk, 1 on ring_clk | every chain shifts at its traced length, 667 or 668 flops on core_clk and 269 on ring_clk | route-11 |
+| four-state after reset | no control output unknown | every control output known in test and functional mode; scan outputs carry unknown scan data | route-11 |
+| size | about 32,000 cells | 56,919 cells after synthesis, 63,427 placed | route-11 |
+| coverage, lines and branches | 90% | 98.5% lines, 97.6% branches | route-11 |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | route-11 |
+| pixel rate, frames dropped | 2 pixels a cycle, none | 2.0, 0 | route-11 (bench, workload) |
+| search of 512 tips, 16 passes | 16 x 512 / LANES + 1,476 cycles | 3,513 cycles at the ports, drain and extraction included: 1,465 beyond streaming | route-11 (bench, workload) |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, pin order | written by `make handoff` and checked against one another | route-11 |
 
-The cell count is 1.75 times the planned 32,000 at the smallest legal lane
-count. The largest units are the lanes (3,615 cells each), the solver (10,373)
-and extraction (8,439). Neither the function nor the lane count was changed to
-reach the plan's number.
+The cell count is 1.78 times the planned 32,000 at the smallest legal lane
+count. Neither the function nor the lane count was changed to reach the plan's
+number.
 
 ## Layout of the tree
 
@@ -115,13 +111,14 @@ It runs the model tests and the case-file check, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement with its checks
 (unconstrained endpoints, unmatched constraints, macro legality, supply
 connections), the floorplan and scan target check with its bad cases, and
-`signoff run --early` on the placed database. It took 592 s at four threads
-(commit `813fdb9`).
+`signoff run --early` on the placed database. It took 674 s at four threads
+alone (commit `f03fe7d`), and 26 minutes beside an eight-thread flow run
+(commit `f79abfb`).
 
 The whole sign-off, from a clean checkout to GDS, the command and the own
-checks: 93 minutes at eight threads with route-7's single ECO pass; the
-second pass added since took 30 more minutes in route-8, so about two hours
-now:
+checks: 127 minutes at eight threads in route-9 and 230 minutes in route-11,
+on another machine of the same kind, where detailed routing, the ECO's
+reroute rounds and DRC each took about twice as long:
 
     make signoff
 
@@ -172,5 +169,8 @@ The project's own scripts cover what the command does not measure:
 Each has bad inputs in `tests/cases/` that it must refuse. The scan outputs
 carry unknown scan data after a reset, since the chains end on datapath
 registers without a reset, and the four-state check reports them without
-failing. The two mutants that survive change nothing at the ports
-(`tests/cases/README.rst`).
+failing. Three mutants survive the bench in route-11 (`runs/route11.rst`):
+tip bank 2's enable held at 1, lane 1's clock gate opened in functional mode,
+and the solver's `dax` loaded in every cycle. None has been shown to change
+nothing at the ports, and no test kills them yet; the mutant targets are met
+without them.
