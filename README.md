@@ -112,8 +112,9 @@ lock,design,bench,coverage,mutants`, the flow through placement with its checks
 (unconstrained endpoints, unmatched constraints, macro legality, supply
 connections), the floorplan and scan target check with its bad cases, and
 `signoff run --early` on the placed database. It took 674 s at four threads
-alone (commit `f03fe7d`), and 26 minutes beside an eight-thread flow run
-(commit `f79abfb`).
+alone (commit `f03fe7d`), 26 minutes beside an eight-thread flow run (commit
+`f79abfb`) and about 13 minutes alone on another machine of the same kind
+(commit `e0497ba`).
 
 The whole sign-off, from a clean checkout to GDS, the command and the own
 checks: 127 minutes at eight threads in route-9 and 230 minutes in route-11,
