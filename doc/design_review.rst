@@ -6,8 +6,8 @@ through it. A second set of cases (R-1 to R-6) came from a later reading of the
 plan and the requirements. Each row gives the failing case, its severity, the
 fix in the specification and the test or run that covers it. Bench runs are
 named as in ``design.json`` and run by ``signoff run signoff/nalanda_cpl.toml
---only bench``. Case files are in ``tests/cases/``. Every listed run passes on
-the RTL at LANES 4, apart from ``test=format``.
+--only bench``. Case files are in ``tests/cases/``. Every listed run passed on
+the RTL at LANES 4 in route-11's bench check.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size 32,000 cells; held to a ceiling of twice that
+# the specification's first estimate was 32,000 cells; this is a ceiling of twice that
 cells = 64000
 
 [limits]
@@ -104,3 +104,10 @@ min = 16
 figure = "search_cycles_beyond_streaming"
 value = "bench_search_cycles - 16 * 512 / bench_lanes"
 max = 1476
+
+# outline frozen at RTL freeze: die 2,231.52 x 1,406.16 um around a core of
+# 2,211.36 x 1,383.48 um, 47% utilization at 1.6:1, long axis west to east
+[[goal]]
+figure = "die_area_um2"
+min = 3137870
+max = 3137880

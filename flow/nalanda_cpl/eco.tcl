@@ -16,14 +16,19 @@ flow_report_timing 5_eco_before_$pass
 set eco_setup_margin 0.15
 set failing 0
 foreach corner {slow fast} {
-  foreach side {max min} {
-    if {[flow_slack $corner $side] < ($side eq "max" ? $eco_setup_margin : 0)} { set failing 1 }
-  }
+  if {[flow_slack $corner max] < $eco_setup_margin || [flow_slack $corner min] < $repair_hold_margin} { set failing 1 }
 }
 
+# a pass is judged at the margins that repair keeps: route-11's last pass
+# rerouted a scan net from 149 to 226 fF and left 1.467 ns of slew against
+# 1.5, with no pass after it to see the route
 set antennas [check_antennas]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-utl::info FLW 42 "ECO: $electrical slew and capacitance violations, $antennas antenna nets on the routed database."
+set slew_room [expr {[sta::max_slew_check_slack] / [sta::max_slew_check_limit]}]
+set cap_room [expr {[sta::max_capacitance_check_slack] / [sta::max_capacitance_check_limit]}]
+utl::info FLW 42 [format "ECO: %d slew and capacitance violations, %d antenna nets, %.0f%% of the slew limit and %.0f%% of the capacitance limit free at worst." \
+  $electrical $antennas [expr {100 * $slew_room}] [expr {100 * $cap_room}]]
+if {100 * $slew_room < $repair_slew_margin || 100 * $cap_room < $repair_cap_margin} { set failing 1 }
 
 if {$failing || $antennas > 0 || $electrical > 0} {
   # the router's report of an earlier pass goes, since this pass routes again
@@ -53,6 +58,42 @@ if {$failing || $antennas > 0 || $electrical > 0} {
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_utilisation
   repair_timing -hold -hold_margin $repair_hold_margin -max_utilization $repair_max_utilisation
+
+  # repair_timing -hold estimates every net by placement while it works, even
+  # with nothing to change, and at the fast corner read route-11's row SRAM
+  # input 0.20 ns later than its extraction (0.22 ns of hold against 0.021).
+  # With the extraction read again, each endpoint still under the margin gets
+  # a delay cell beside it, where its setup slack can take one
+  flow_read_extracted $flow_dir/5_eco.input
+  set delay_master [[ord::get_db] findMaster $eco_hold_cell]
+  set hold_cells 0
+  # the paths go with the next timing update, so only their names are kept
+  set short_ends {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $repair_hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+    lappend short_ends [list [get_full_name [[$path_end path] pin]] [sta::time_sta_ui [$path_end slack]]]
+  }
+  foreach short_end $short_ends {
+    lassign $short_end name hold
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    if {$setup < $eco_hold_setup_room} {
+      utl::warn FLW 48 [format "ECO: %s has %.3f ns of hold and %.3f ns of setup, too little for a delay cell." $name $hold $setup]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set cell [odb::dbInst_create $block $delay_master hold_eco_$pass\_$hold_cells]
+    set hold_net [odb::dbNet_create $block net_hold_eco_$pass\_$hold_cells]
+    $iterm disconnect
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $hold_net
+    $iterm connect $hold_net
+    set box [$iterm getBBox]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    utl::info FLW 49 [format "ECO: %s at %.3f ns of hold gets %s." $name $hold [$cell getName]]
+    incr hold_cells
+  }
 
   # only new and resized cells move
   proc eco_legalise {} {

@@ -56,6 +56,10 @@ set cts_leaf_reach 100.0
 # timing repair
 set repair_setup_margin 0.0
 set repair_hold_margin 0.10
+# delay cell for endpoints that the ECO judges on extraction, and the setup
+# slack that an endpoint must have to take one
+set eco_hold_cell sg13g2_dlygate4sd3_1
+set eco_hold_setup_room 2.0
 set repair_max_utilisation 80
 # percent of the slew and capacitance limits kept free by repair_design
 set repair_slew_margin 10
