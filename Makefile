@@ -109,9 +109,11 @@ $(FLOW_DIR)/5_eco.odb: $(STAMPS)/eco
 # ECO=1 puts the ECO stage between routing and the final stage: timing, slew,
 # capacitance and antenna repair on the extracted database, routed again with
 # rounds that reroute the older nets which the router's markers name, put
-# diodes on nets above the antenna ratio and route nets left without wires
+# diodes on nets above the antenna ratio and route nets left without wires.
+# A pass whose input keeps the repair margins changes nothing, and the third
+# pass is there to judge the second one's routes
 ECO ?= 1
-ECO_PASSES ?= 2
+ECO_PASSES ?= 3
 ECO_RIP_ROUNDS ?= 5
 export FLOW_FINAL_INPUT := $(if $(filter 1,$(ECO)),5_eco,5_route)
 
@@ -153,19 +155,22 @@ check-floorplan-bad: $(FLOW_DIR)/2_floorplan.odb
 clean:
 	rm -rf $(FLOW_DIR)
 
-# own gate-level and port checks
-include scripts/gate_checks.mk scripts/port_targets.mk
+# own gate-level, port and power checks
+include scripts/gate_checks.mk scripts/port_targets.mk scripts/power_gating.mk
 
-OWN_CHECKS := scan-shift scan-shift-bad four-state four-state-bad port-targets port-targets-bad
+OWN_CHECKS := scan-shift scan-shift-bad four-state four-state-bad port-targets port-targets-bad \
+  power-gating power-gating-bad
 
 .PHONY: signoff own-checks
 
 own-checks: $(OWN_CHECKS)
 
-# every check runs, whatever an earlier one gave, and any failure fails the target
+# every check runs, whatever an earlier one gave, and any failure fails the
+# target. RELEASE=1 applies the release bars, under which nothing may be open
 signoff: final
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out build/signoff/$(DESIGN) $(if $(filter 1,$(RECORD)),--record) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out build/signoff/$(DESIGN) \
+	  $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 

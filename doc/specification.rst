@@ -225,6 +225,14 @@ Tip ``t`` is stored in bank ``(t / 2) mod 4``, word ``t / 8``, half ``t mod 2``
 returns tips ``8a`` to ``8a + 7``. A frame's tips stay in the banks until its
 report has ended.
 
+A bank is enabled only in a cycle in which it is written or the tip store is
+read. A tip is written in the cycle after extraction gives it, and the write
+enables only the bank that holds the tip. A read enables all four banks. Reads
+are made for the tip stream of a pass, for the report, and throughout a pass's
+drain, when the banks read the word of the current entering candidate so that
+its word is ready in the cycle the reduction ends. In all other cycles the four
+banks are disabled.
+
 Seating-plane search
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -280,6 +288,14 @@ Swap. Otherwise the entering tip ``E`` replaces one vertex. With
 ``lambda_i alpha_j < lambda_j alpha_i``. Ties go to the vertex with the lowest
 tip index. ``E`` takes the leaving vertex's slot. The new triangle contains the
 body center and has a non-zero area.
+
+Solver registers. The solver forms each product from the coordinate
+differences of the points of its next step, held in the registers ``dax``,
+``day``, ``daz``, ``dbx``, ``dby`` and ``dbz``. They load in a cycle in which the
+idle solver takes a request (a plane, the weights ``lambda``, the ratio test or
+a cross product), and in the second of the two steps of each edge while it forms
+``lambda`` or ``alpha``. They hold in all other cycles, so the six steps of a
+plane read the differences loaded with its request.
 
 Pass limit. A pass is one plane solved and evaluated. A plane that fails the
 scale test is not evaluated and does not count. If the 16th plane still has a
@@ -548,6 +564,14 @@ insertion delay of 3.0 ns leaves 1.5 ns (8.695 - 3.9 - 0.26 - 3.0) for the
 clock-to-output delay and the wire to the pin. The skew bound lets the top
 level treat each port group as one arrival.
 
+The bound of 3.0 ns is set by the outputs. The report input group comes
+nearest to it (2.939 ns at the slow corner in route-11) because its registers
+include ``lift_level``, which the tree reaches through one of its slower
+branches. For an input a later clock adds the same time to the 4.3 ns left for
+the path from the pin, and costs only hold delay at the fast corner, where the
+group's insertion is 1.385 ns. The figure therefore stands, and the input
+groups keep the bound so that the top can treat every port group alike.
+
 Every register is on a scan chain. Eight chains on ``core_clk`` run from
 ``scan_in[i]`` to ``scan_out[i]`` and one on ``ring_clk`` from ``scan_ring_in``
 to ``scan_ring_out``. No chain mixes clocks, so no lockup latch is needed, and
@@ -560,6 +584,13 @@ by placement, each in a strip of the core that it runs up on the east side and
 back down on the west, so that both ends lie at the strip's south end, away
 from the tip banks, whose registers the clock reaches late. In the RTL the scan outputs are tied low. Clock gates with a test
 enable driven by ``scan_en`` sit on each lane and on the solver.
+
+In ``func`` mode a gated clock rises only at the end of a cycle in which its
+enable was high, and stays low while its unit is idle. The lane clocks run from
+the first read of a pass's tip stream until its reduction ends, and the clock
+of lane 0 also runs while the report forms lifts. The solver clock runs from
+the start of a search of three or more tips until its result is given. In
+``shift`` mode ``scan_en`` holds the gates of the lanes and the solver open.
 
 The crossings are the two handshakes and the resets. Each crossing signal
 enters a two-stage synchronizer, and the handshake data is stable while the
