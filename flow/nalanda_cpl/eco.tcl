@@ -74,6 +74,10 @@ if {$failing || $antennas > 0 || $electrical > 0} {
   }
   foreach short_end $short_ends {
     lassign $short_end name hold
+    if {[string first / $name] < 0} {
+      utl::warn FLW 50 [format "ECO: output %s has %.3f ns of hold and gets no delay cell." $name $hold]
+      continue
+    }
     set pin [get_pins $name]
     set setup [get_property $pin slack_max]
     if {$setup < $eco_hold_setup_room} {
