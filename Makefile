@@ -185,20 +185,23 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_CHECK = python3 scripts/handoff_check.py --top $(DESIGN) --pin-order flow/$(DESIGN)/pin_order.txt \
   --def $(FLOW_DIR)/6_final.def
 
-.PHONY: handoff handoff-views handoff-check handoff-bad
+.PHONY: handoff handoff-views handoff-check handoff-accept handoff-bad
 
 handoff: handoff-views
 	$(MAKE) --no-print-directory handoff-check handoff-bad
 
+# the Liberty sessions run one after another, never side by side
 handoff-views: $(FLOW_DIR)/6_final.gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	VIEW=lef VIEW_OUT=$(HANDOFF_DIR) $(RUN) 7_view_lef $(OPENROAD) flow/views.tcl
 	python3 flow/lef_antenna.py $(FLOW_DIR)/reports/handoff_abstract.lef $(FLOW_DIR)/reports/handoff_ports.txt \
-	  $(HANDOFF_DIR)/$(DESIGN).lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-	for corner in slow fast; do \
-	  VIEW=lib VIEW_CORNER=$$corner VIEW_OUT=$(HANDOFF_DIR) $(RUN) 7_view_lib_$$corner $(OPENROAD) flow/views.tcl || exit 1; \
-	done
+	  $(HANDOFF_DIR)/$(DESIGN).lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+	for mode in func shift; do for corner in slow fast; do \
+	  VIEW=lib VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_OUT=$(HANDOFF_DIR) \
+	    $(RUN) 7_view_lib_$${mode}_$$corner $(OPENROAD) flow/views.tcl || exit 1; \
+	done; done
 	for mode in func shift; do \
 	  VIEW=sdc VIEW_MODE=$$mode VIEW_OUT=$(HANDOFF_DIR) $(RUN) 7_view_sdc_$$mode $(OPENROAD) flow/views.tcl || exit 1; \
 	done
@@ -206,18 +209,40 @@ handoff-views: $(FLOW_DIR)/6_final.gds
 	cp $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
 	for corner in slow fast; do cp $(FLOW_DIR)/6_final.$$corner.spef $(HANDOFF_DIR)/$(DESIGN).$$corner.spef; done
 	cp flow/$(DESIGN)/pin_order.txt $(HANDOFF_DIR)/pin_order.txt
+	$(call handoff_sums,$(HANDOFF_DIR))
 
-# both checks run on a folder, and either one fails it
+handoff_sums = cd $(1) && rm -f SHA256SUMS && sha256sum $$(ls | grep -vx SHA256SUMS) > SHA256SUMS.new && \
+  mv SHA256SUMS.new SHA256SUMS
+
+# a top built from the views of a folder alone, routed once and timed in
+# each mode at each corner, with its work files next to the folder
+handoff_accept = status=0; work=$(1).work; rm -rf $$work; mkdir -p $$work; \
+  export HANDOFF_DIR=$(1) HANDOFF_TOP=$(DESIGN) ACCEPT_DIR=$$work; \
+  ACCEPT_STEP=route $(OPENROAD) scripts/handoff_accept.tcl 2>&1 | tee $$work/route.log | grep -E '^(PASS|FAIL) ' || status=1; \
+  for mode in func shift; do for corner in slow fast; do \
+    ACCEPT_STEP=time ACCEPT_MODE=$$mode ACCEPT_CORNER=$$corner $(OPENROAD) scripts/handoff_accept.tcl 2>&1 | \
+      tee $$work/time_$${mode}_$$corner.log | grep -E '^(PASS|FAIL) ' || status=1; \
+  done; done; \
+  [ $$status -eq 0 ]
+
+# the views against one another, read back, and accepted by a top: any of
+# the three fails the folder
 handoff_verify = status=0; $(HANDOFF_CHECK) $(1) || status=1; \
   HANDOFF_DIR=$(1) HANDOFF_TOP=$(DESIGN) openroad -no_init -exit scripts/handoff_read.tcl 2>&1 | grep -E '^(PASS|FAIL) ' || status=1; \
+  ( $(call handoff_accept,$(1)) ) || status=1; \
   [ $$status -eq 0 ]
 
 handoff-check:
 	mkdir -p $(FLOW_DIR)/reports
 	{ $(call handoff_verify,$(HANDOFF_DIR)); } | tee $(FLOW_DIR)/reports/handoff_check.txt
 
+handoff-accept:
+	mkdir -p $(FLOW_DIR)/reports
+	{ $(call handoff_accept,$(HANDOFF_DIR)); } | tee $(FLOW_DIR)/reports/handoff_accept.txt
+
 # each bad case changes one view in a linked copy of the hand-off, which the
-# check must refuse with the case's expected line
+# checks must refuse with the case's expected line; the sums are written anew
+# unless the case changed them itself
 handoff-bad:
 	mkdir -p $(FLOW_DIR)/logs
 	for bad in tests/cases/handoff_bad/*.py; do \
@@ -226,11 +251,12 @@ handoff-bad:
 	  copy=$(HANDOFF_DIR).bad; rm -rf $$copy; cp -rs $$(realpath $(HANDOFF_DIR)) $$copy; \
 	  log=$(FLOW_DIR)/logs/handoff_bad_$$(basename $$bad .py).log; \
 	  python3 $$bad $$copy > $$log 2>&1 || { echo "$$bad could not change the copy, see $$log"; exit 1; }; \
-	  if { $(call handoff_verify,$$copy); } >> $$log 2>&1; then echo "handoff check passed $$bad, which must fail"; exit 1; fi; \
-	  grep -q -- "$$expected" $$log || { echo "handoff check failed $$bad without '$$expected', see $$log"; exit 1; }; \
-	  echo "handoff check fails $$bad as expected: $$expected"; \
+	  if [ -L $$copy/SHA256SUMS ]; then ( $(call handoff_sums,$$copy) ); fi; \
+	  if { $(call handoff_verify,$$copy); } >> $$log 2>&1; then echo "handoff checks passed $$bad, which must fail"; exit 1; fi; \
+	  grep -q -- "$$expected" $$log || { echo "handoff checks failed $$bad without '$$expected', see $$log"; exit 1; }; \
+	  echo "handoff checks fail $$bad as expected: $$expected"; \
 	done; \
-	rm -rf $(HANDOFF_DIR).bad
+	rm -rf $(HANDOFF_DIR).bad $(HANDOFF_DIR).bad.work
 
 # verification and continuous integration
 .PHONY: ci model-test bench early

@@ -1,16 +1,23 @@
 Nalanda-CPL integration notes
 =============================
 
-What the top level needs to place, connect and time ``nalanda_cpl``. The
-ports and their behaviour are in ``interface.rst``; clocks, modes, resets and
-the floorplan are in ``specification.rst``.
+``nalanda_cpl`` is a flat hard block of 2,231.52 x 1,406.16 um in IHP SG13G2.
+It takes a height image on its west edge, passes it on to the east at a fixed
+latency and reports the lift of every lead tip on its report stream. These
+notes give a top level what it needs to place, connect and time the block from
+its hand-off views alone. The ports and their behaviour are in
+``interface.rst``, and clocks, modes, resets and the floorplan in
+``specification.rst``. Figures are from run route-11 unless a line says
+otherwise.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final database to ``build/handoff/``
-and checks them against one another (``scripts/handoff_check.py``, with the
-bad inputs in ``tests/cases/handoff_bad/``):
+and checks them. The Liberty views are written in four OpenROAD sessions, one
+after another, and each session holds exactly one corner. With both corners
+loaded, the fast view would take the slow corner's clock-to-output delays and
+hide hold misses at the top.
 
 .. list-table::
    :header-rows: 1
@@ -24,75 +31,342 @@ bad inputs in ``tests/cases/handoff_bad/``):
      - the abstract: outline, signal pins with their antenna values, the
        supplies on TopMetal1 and obstructions on the layers that the block
        uses
-   * - ``nalanda_cpl_slow.lib``, ``nalanda_cpl_fast.lib``
-     - timing models at 1.08 V, 125 C and at 1.32 V, -40 C, in ``func``
-       mode, from the final database and its extracted parasitics
+   * - ``nalanda_cpl_func_slow.lib``, ``nalanda_cpl_func_fast.lib``
+     - timing models in ``func`` mode at 1.08 V, 125 C and at 1.32 V, -40 C
+   * - ``nalanda_cpl_shift_slow.lib``, ``nalanda_cpl_shift_fast.lib``
+     - timing models in ``shift`` mode at the same two corners
+   * - ``nalanda_cpl_<mode>_<corner>.top.sdc``
+     - constraints for a top that holds the block, one for each Liberty view
    * - ``nalanda_cpl.v``
      - the scan-inserted netlist of the final database
    * - ``nalanda_cpl.slow.spef``, ``nalanda_cpl.fast.spef``
      - parasitics extracted as the sign-off extracts them (capacitance times
        1.12 at the slow corner and 0.88 at the fast one)
    * - ``nalanda_cpl.func.sdc``, ``nalanda_cpl.shift.sdc``
-     - each mode's constraints, written out whole with the clock tree built
+     - the block's constraints of each mode, written out whole with the
+       clock tree built
    * - ``pin_order.txt``
      - each signal pin's edge, in order from south to north on the west and
        east edges and from west to east on the north edge
+   * - ``SHA256SUMS``
+     - the SHA-256 sums of the other files in the folder
 
-Each Liberty view is written in an OpenROAD session that holds its corner
-alone, one session after another. With both corners loaded, the fast view
-would take the slow corner's clock-to-output delays and hide hold misses at
-the top; the check fails when any fast clock-to-output delay is not below the
-slow one.
+Three checks run on the folder, and ``make handoff`` fails if any of them
+fails. ``scripts/handoff_check.py`` compares the views with one another and
+with the pin order. ``scripts/handoff_read.tcl`` reads the abstract and the
+four Liberty views back into OpenROAD and fails on any warning.
+``scripts/handoff_accept.tcl`` builds a top from the views, as described
+under `Acceptance`_. The bad inputs that each check must refuse are in
+``tests/cases/handoff_bad/``.
 
-How the views are made
-----------------------
+Placement and orientation
+-------------------------
 
-- The models' input arcs start at the pin. The block's own constraints drive
-  every input through ``sg13g2_buf_4``; that driver is left out of the views,
-  since the top's own driver takes its place.
-- The models hold the functional mode only: ``scan_en`` and ``test_mode`` are
-  held low and have no arcs. Shift at the top is timed from the netlist,
-  the parasitics and ``nalanda_cpl.shift.sdc``.
-- OpenROAD writes the abstract without antenna values, so a top would not
-  see the gates behind a pin and could pass a long wire that breaks the
-  antenna rule in the GDS. ``flow/lef_antenna.py`` gives each input the gate
-  area of the cell inputs on its net inside the block and each pin the
-  diffusion area of the cell outputs and diodes on it, from the cells' LEF.
-  The block's own wire between the pin and those cells is not counted.
-- ``scripts/handoff_read.tcl`` reads the abstract and both Liberty views back
-  into OpenROAD, as a top would, and fails on any warning.
-- OpenSTA writes ``VDD`` and ``VSS`` into the models as input pins without
-  arcs. A top that reads the models should leave them out of its signal
-  checks.
-- Clock-to-output arcs include the block's clock insertion delay, and the
-  models' ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs give the
-  insertion at each clock pin, so the top balances its own tree against them.
+Place the block R0. Its signal pins sit on the west and east edges on Metal3
+and on the north edge on Metal2, and the south edge has none. The west edge
+takes the height input, the east edge carries the pass-through and the
+report, and the north edge the ring, clocks, resets and scan. The block's
+routing tracks run at a 0.48 um pitch in x and 0.42 um in y on Metal1 to
+Metal5, counted from its origin. Put the origin on a whole number of those
+pitches in the top so that the pins land on top tracks. The acceptance
+check places the block at (19.2, 18.9) um, which is also a whole number of
+3.78 um rows. The check covers R0 only.
 
-Placement and supplies
-----------------------
+The abstract covers Metal1 to TopMetal1 with obstructions over the whole block
+above y = 10.71 um. The top routes nothing over the block below TopMetal2 and
+reaches each pin from outside its edge.
 
-- The outline is 2,231.52 x 1,406.16 um (die), with the core inset by 10.08
-  um on the sides and 11.34 um at the top and bottom. Signal pins sit on the
-  west and east edges on Metal3 and on the north edge on Metal2; the south
-  edge has none.
-- The block routes signals on Metal2 to Metal5. Its supplies are TopMetal1
-  stripes 2.2 um wide at a 75.6 um pitch, which are the ``VDD`` and ``VSS``
-  pins of the abstract. The top joins them from TopMetal2 by vias alone, and
-  routes nothing over the block below TopMetal2.
-- The static drop inside the block is given in the run records with the feed
-  points that it assumed (every TopMetal1 pin). The top's own drop adds to it.
+Supply connection
+-----------------
 
-Clocks, resets and test
------------------------
+The block's ``VDD`` and ``VSS`` pins are vertical TopMetal1 stripes, 2.2 um
+wide at a 75.6 um pitch, 59 in all. Connect them from TopMetal2 by TopVia2,
+with horizontal TopMetal2 stripes across the block. The acceptance check uses
+stripes 2.2 um wide at a 75.6 um pitch with 35.6 um between ``VDD`` and
+``VSS``, and all 59 pins get vias.
 
-- ``core_clk`` runs at 115 MHz in ``func`` and 25 MHz in ``shift``;
-  ``ring_clk`` at 25 MHz. They are asynchronous, and both must run while
-  either reset is asserted.
-- The port budgets in ``nalanda_cpl.func.sdc`` are the ones that the block was
-  closed against: the west inputs arrive 3.5 ns after the mean clock arrival
-  at the port registers, the east outputs are needed 3.9 ns and the report
-  outputs 4.3 ns before the next edge, and the ring ports have 16 ns. Each
-  input assumes a ``sg13g2_buf_4`` driver and each output 20 fF of load.
-- ``test_mode`` bypasses the reset synchronizers; it and ``scan_en`` are low
-  in functional operation. The nine chains are listed with their lengths in
-  the run records.
+The static drop inside the block was 1.55 mV on ``VDD`` and 1.56 mV on ``VSS``
+(0.13%), with all TopMetal1 pins as feed points. The drop in the top adds to
+it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - 115 MHz (8.695 ns)
+     - 25 MHz (40 ns)
+   * - ``ring_clk``
+     - 25 MHz (40 ns)
+     - 25 MHz (40 ns)
+
+The clocks are asynchronous, and both must run while either reset is
+asserted. Uncertainty is 0.26 ns for setup and 0.05 ns for hold on both
+clocks in both modes.
+
+The clock-to-output arcs of the models include the block's clock insertion.
+Each clock pin carries ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs, and the top balances its tree against them. The mean arrival at the
+block's registers, counted from the clock pin, is what the top constraints
+add to the port budgets. The two modes share one tree, and their views give
+the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Clock tree, min to max (rise)
+     - Mean arrival at the registers
+   * - ``core_clk``
+     - slow
+     - 1.932 to 3.409 ns
+     - 2.368 ns
+   * - ``core_clk``
+     - fast
+     - 0.882 to 1.696 ns
+     - 1.085 ns
+   * - ``ring_clk``
+     - slow
+     - 1.181 to 1.390 ns
+     - 1.244 ns
+   * - ``ring_clk``
+     - fast
+     - 0.531 to 0.654 ns
+     - 0.573 ns
+
+The port registers of ``core_clk`` lie within 0.271 ns of the mean at the
+slow corner (sign-off port skew). The sign-off measures its mean arrival of
+2.607 ns from the top port through the ``sg13g2_buf_4`` that the block's
+constraints put on each input, which the models leave out.
+
+Port budgets
+------------
+
+The block was closed to these budgets, each counted from the mean clock
+arrival at its registers. Each input is driven by ``sg13g2_buf_4`` and each
+output drives 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+   * - ``west_valid``, ``west_sof``, ``west_sol``, ``west_height``
+     - ``core_clk``
+     - input arrives 3.5 ns after the edge
+   * - ``east_valid``, ``east_sof``, ``east_sol``, ``east_height``,
+       ``east_tip``, ``east_label``
+     - ``core_clk``
+     - output needed 3.9 ns before the next edge
+   * - ``rpt_ready``
+     - ``core_clk``
+     - input arrives 4.3 ns after the edge
+   * - ``rpt_valid``, ``rpt_data``, ``rpt_last``
+     - ``core_clk``
+     - output needed 4.3 ns before the next edge
+   * - ``ring_si``, ``ring_shift``, ``ring_update``, ``ring_so``
+     - ``ring_clk``
+     - 16 ns, in and out
+   * - ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 40% of the period, in and out
+   * - ``scan_ring_in``, ``scan_ring_out``
+     - ``ring_clk``
+     - 40% of the period, in and out
+   * - ``core_rst_n``, ``ring_rst_n``
+     - the reset's clock
+     - one period of that clock to the reset synchronizer
+
+The minimum delays are 0 ns, so hold is met at the port when the data changes
+no earlier than the mean clock arrival. The resets are not checked for hold.
+
+The ``.top.sdc`` files turn these budgets into constraints at the top's clock
+ports. Each input delay is the budget plus the mean arrival of its clock at
+that corner, and each output delay the budget less it. The clocks are
+propagated, and with ideal clocks OpenSTA takes the models' clock tree out of
+its arcs. The delays count from the clock edge at the block's clock pin. A
+top whose clock reaches that pin later than its registers moves them by
+the difference.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its domain. While ``test_mode`` is high the
+synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - every core control register and the core side of both handshakes
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - the ring's shift register, request, written flag, status snapshot and
+       its side of both handshakes
+
+While its reset is low and for two rising edges after release, a domain
+accepts nothing on its ports. When the release is at least 1 ns away from a
+rising clock edge, the first accepted access is the one sampled at the third
+rising edge after it. After power-up the core stays unconfigured, and drops
+frames, until the host's first update through the ring.
+
+Test
+----
+
+In ``func`` mode ``scan_en`` and ``test_mode`` are low, and in ``shift`` mode
+both are high. Each set of views holds them at its mode's values, so neither
+pin has an arc. The change between shift and capture is not modelled.
+
+Each register is on one of nine chains, each chain on one clock. ``scan_in[i]``
+feeds chain ``i`` and ``scan_out[i]`` ends it. The order of the registers
+along each chain is in the netlist, and ``reports/scan_chains.txt`` of the
+flow names each chain's first and last register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - In
+     - Out
+     - Registers
+   * - 0, 2, 5
+     - ``core_clk``
+     - ``scan_in[i]``
+     - ``scan_out[i]``
+     - 667 each
+   * - 1, 3, 4, 6, 7
+     - ``core_clk``
+     - ``scan_in[i]``
+     - ``scan_out[i]``
+     - 668 each
+   * - ring
+     - ``ring_clk``
+     - ``scan_ring_in``
+     - ``scan_ring_out``
+     - 269
+
+``scan_out`` and ``scan_ring_out`` carry unknown data after a reset until the
+first shift.
+
+Pass-through latency
+--------------------
+
+An accepted pair leaves on the east pins 6 cycles after it was sampled at
+the west pins. The flow's check found 6 cycles (7 registers) on every
+loop-free path to the 42 ``east_*`` bits.
+
+Antenna values
+--------------
+
+Each signal pin of the abstract carries the antenna values that a top needs
+to check the whole net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Source
+   * - ``ANTENNAGATEAREA``
+     - the gate area of the cell inputs on the pin's net inside the block
+   * - ``ANTENNADIFFAREA``
+     - the diffusion area of the cell outputs and diodes on that net
+   * - ``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``
+     - for each layer, the block's metal or cut area on that net that
+       charges its gates when the layer is etched
+
+``flow/views.tcl`` writes the shapes of each pin's net from the routed final
+database, and ``flow/lef_antenna.py`` works out the areas. For each layer it
+joins the net's shapes on that layer and below, as they stand when the layer
+is etched, and keeps the parts that reach a gate. A top that adds its
+wire per layer and sums the layers gets the kit's cumulative ratio.
+
+The areas err on the large side. Wires count with their end extensions,
+vias with their pads, overlaps twice, the pin's shape in full, and each
+value is rounded up. Where the gates of a net are reached by separate parts,
+the part with the largest ratio of area to gate area is scaled to the whole
+gate area. An output's net has no gate in the block and gets the area of all
+its shapes. The block has no diodes added for the hand-off.
+
+The kit allows a cumulative ratio of 200 without diffusion. The pin with the
+least room is ``west_height[3]``, whose net meets one small delay cell and
+leaves 9.61 um2 of top metal, about 48 um of a 0.2 um Metal3 wire. A longer
+top wire to it, or to a pin with similar room, needs a diode at the top.
+OpenROAD's ``check_antennas`` does not read a macro's partial areas, so the
+acceptance check sums each net itself.
+
+Acceptance
+----------
+
+``scripts/handoff_accept.tcl`` builds a top from the abstract, the Liberty
+views, the ``.top.sdc`` files and the pin order, with the kit's tech and
+cell LEF as installed and no database of the block. The Makefile runs it
+once to route and once for each mode at each corner, with its work files in
+``build/handoff.work/``.
+
+1. Write a netlist of the top with one port for each block pin and place the
+   block R0 in a die 19.2 um wider on each side and 18.9 um taller at the top
+   and bottom.
+2. Check that each block pin lies on the edge that ``pin_order.txt`` names,
+   and put a top pin of the same layer and size facing it on the die's edge.
+3. Join the block's TopMetal1 supply pins from TopMetal2 stripes with
+   ``pdngen``, and check that each pin has a via.
+4. Route all signal nets on Metal2 to Metal5, globally and in detail, and
+   fail on a marker or an unrouted net. Sum each net into a block input from
+   the abstract's partial areas and the top's wire, and fail on a ratio over
+   the kit's limit.
+5. Extract the top's wires and, in each mode at each corner, read the view,
+   its ``.top.sdc`` and the wires. Fail when a port with a budget reaches no
+   check, on an unconstrained endpoint, or on negative slack.
+
+On route-11's views the check passes in about 7 s at four threads. Its top
+wires leave the largest cumulative antenna ratio at 147.6 against the kit's
+200.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup slack
+     - Hold slack
+   * - ``func``
+     - slow
+     - +1.104 ns
+     - +0.604 ns
+   * - ``func``
+     - fast
+     - +2.939 ns
+     - +0.185 ns
+   * - ``shift``
+     - slow
+     - +19.071 ns
+     - +0.604 ns
+   * - ``shift``
+     - fast
+     - +22.036 ns
+     - +0.185 ns
+
+Estimates
+---------
+
+The Liberty views and the ``.top.sdc`` files rest on estimates. Each model is
+what OpenSTA wrote from the final database and its scaled extraction. It folds
+the block's derates and clock reconvergence into fixed arcs, so a port's slack
+at the top is close to the block's slack but not equal to it. The top
+constraints take the mean clock arrival where the block's constraints take
+the register nearest it. In the acceptance check the top's wires are
+extracted once with the platform's rules and used at both corners. The
+antenna areas are upper bounds.

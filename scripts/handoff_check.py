@@ -3,30 +3,22 @@
 
 usage: handoff_check.py DIR --top NAME --pin-order FILE --def FILE
 
-DIR holds the views that 'make handoff' writes: NAME.gds, NAME.lef,
-NAME_slow.lib, NAME_fast.lib, NAME.v, NAME.slow.spef, NAME.fast.spef,
-NAME.func.sdc, NAME.shift.sdc and pin_order.txt. The check fails when a view
-is missing or empty, when an input of the abstract has no antenna gate area
-or an output no diffusion area, when the pins of the LEF, the Liberty views, the netlist
-and the pin order differ in name or direction, when the LEF or GDS outline is
-not the die of the final DEF, when a Liberty view lacks a clock, an
-output's clock-to-output arc, an input's setup arc (scan_en and test_mode are
-held by case analysis in the functional views) or the supplies VDD and VSS,
-which OpenSTA writes as input pins without arcs, when the fast view's
-clock-to-output delays are not all below the slow view's (the two were then
-written from one corner), or when an SDC lacks its clocks or its mode.
 Prints one PASS or FAIL line for each item and exits 1 on any failure.
 """
 
 import argparse
+import hashlib
 import os
 import re
 import sys
 
 POWER_PINS = {"VDD": "POWER", "VSS": "GROUND"}
+PG_TYPES = {"VDD": "primary_power", "VSS": "primary_ground"}
 CLOCKS = ("core_clk", "ring_clk")
-# inputs without a setup arc in the functional views: held by case analysis
+# inputs held by case analysis in both modes, so without a setup arc
 NO_SETUP = {"scan_en", "test_mode"}
+MODES = {"func": "0", "shift": "1"}
+CORNERS = {"slow": 1.08, "fast": 1.32}
 
 failures = []
 
@@ -94,7 +86,10 @@ def parse_liberty(text):
                     children.append(parse_group(name, values))
                 elif tokens[position] == ";":
                     position += 1
-                    attributes.setdefault(name, values)
+                    if name == "voltage_map" and len(values) == 2:
+                        attributes.setdefault(name, {})[values[0]] = values[1]
+                    else:
+                        attributes.setdefault(name, values)
                 else:
                     raise ValueError(f"unexpected '{tokens[position]}' after {name}(...)")
             else:
@@ -108,20 +103,22 @@ def parse_liberty(text):
 
 
 def liberty_pins(cell):
-    """pin name -> (direction, attributes, timing groups), buses expanded."""
+    """pin name -> (direction, attributes, timing groups), buses expanded;
+    a bit takes what it does not say itself from its bus"""
     pins = {}
 
-    def add(group):
+    def add(group, inherited):
         kind, args, attributes, children = group
         if kind == "pin":
             timings = [child for child in children if child[0] == "timing"]
-            pins[args[0]] = (attributes.get("direction"), attributes, timings)
+            merged = dict(inherited, **attributes)
+            pins[args[0]] = (merged.get("direction"), merged, timings)
         elif kind in ("bus", "bundle"):
             for child in children:
-                add(child)
+                add(child, dict(inherited, **attributes))
 
     for child in cell[3]:
-        add(child)
+        add(child, {})
     return pins
 
 
@@ -177,8 +174,12 @@ def lef_macro(text, top):
         use = re.search(r"USE\s+(\w+)", pin_body)
         gate = re.search(r"ANTENNAGATEAREA\s+([\d.]+)", pin_body)
         diff = re.search(r"ANTENNADIFFAREA\s+([\d.]+)", pin_body)
+        partial = {layer: float(area) for area, layer in
+                   re.findall(r"ANTENNAPARTIALMETALAREA\s+([\d.]+)\s+LAYER\s+(\S+)", pin_body)}
+        port_layers = set(re.findall(r"^\s*LAYER\s+(\S+)\s*;", pin_body, re.M))
         pins[name] = (direction.group(1).lower() if direction else None, use.group(1) if use else None,
-                      float(gate.group(1)) if gate else 0.0, float(diff.group(1)) if diff else 0.0)
+                      float(gate.group(1)) if gate else 0.0, float(diff.group(1)) if diff else 0.0,
+                      partial, port_layers)
     return (float(size.group(1)), float(size.group(2))) if size else None, pins
 
 
@@ -204,6 +205,91 @@ def gds_outline(path, top):
     return tops, (box.width(), box.height())
 
 
+def check_sums(folder):
+    path = os.path.join(folder, "SHA256SUMS")
+    listed = {}
+    for line in read(path).splitlines():
+        match = re.match(r"^([0-9a-f]{64})  (\S+)$", line)
+        if not match:
+            raise ValueError(f"{path}: unparsed line '{line}'")
+        listed[match.group(2)] = match.group(1)
+    present = {name for name in os.listdir(folder) if name != "SHA256SUMS"}
+    wrong = []
+    for name in sorted(set(listed) & present):
+        digest = hashlib.sha256()
+        with open(os.path.join(folder, name), "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                digest.update(block)
+        if digest.hexdigest() != listed[name]:
+            wrong.append(name)
+    unlisted = sorted(present - set(listed))
+    gone = sorted(set(listed) - present)
+    report(not wrong and not unlisted and not gone, "sha256sums",
+           f"all {len(listed)} views as summed" if not wrong and not unlisted and not gone else
+           f"differ: {wrong[:3]}; not listed: {unlisted[:3]}; listed but missing: {gone[:3]}")
+
+
+def check_liberty(path, item, voltage, top, expected, ports):
+    """Returns the clock-to-output delays at the outputs of one view."""
+    library = parse_liberty(read(path))
+    cells = [child for child in library[3] if child[0] == "cell"]
+    if [cell[1][0] for cell in cells] != [top]:
+        report(False, item, f"cells {[cell[1][0] for cell in cells]}, expected only {top}")
+        return {}
+    nominal = float(library[2].get("nom_voltage", "nan"))
+    report(abs(nominal - voltage) < 1e-6, f"{item} voltage", f"{nominal} V, expected {voltage} V")
+
+    supplies = {child[1][0]: child[2] for child in cells[0][3] if child[0] == "pg_pin"}
+    voltages = library[2].get("voltage_map", {})
+    pins = liberty_pins(cells[0])
+    as_signals = sorted(set(POWER_PINS) & set(pins))
+    wrong = [name for name, kind in PG_TYPES.items()
+             if supplies.get(name, {}).get("pg_type") != kind or supplies[name].get("voltage_name") != name]
+    mapped = voltages.get("VDD") is not None and abs(float(voltages["VDD"]) - voltage) < 1e-6 \
+        and voltages.get("VSS") is not None and float(voltages["VSS"]) == 0.0
+    unrelated = [name for name, (_, attributes, _) in pins.items()
+                 if attributes.get("related_power_pin") != "VDD" or attributes.get("related_ground_pin") != "VSS"]
+    ok = not as_signals and not wrong and mapped and not unrelated
+    report(ok, f"{item} supplies",
+           f"VDD and VSS are pg_pins at {voltage} V and 0 V, every signal pin related to them" if ok else
+           f"as signal pins: {as_signals}; pg_pins wrong: {wrong}; voltage_map {voltages}; "
+           f"{len(unrelated)} pins without related supplies, first {sorted(unrelated)[:3]}")
+
+    report(set(pins) == expected, f"{item} pins",
+           f"{len(pins)} pins as the pin order" if set(pins) == expected else
+           f"not in the pin order: {sorted(set(pins) - expected)[:5]}; missing: {sorted(expected - set(pins))[:5]}")
+    wrong = [name for name in set(pins) & set(ports) if pins[name][0] != ports[name]]
+    report(not wrong, f"{item} directions", "as the netlist" if not wrong else f"differ: {sorted(wrong)[:5]}")
+    not_clocks = [name for name in CLOCKS if pins.get(name, (None, {}, []))[1].get("clock") != "true"]
+    report(not not_clocks, f"{item} clocks", "core_clk and ring_clk are clocks" if not not_clocks else
+           f"not clocks: {not_clocks}")
+
+    delays = {}
+    no_arc = []
+    for name, (direction, _, timings) in pins.items():
+        kinds = {timing[2].get("timing_type") for timing in timings}
+        if direction == "output":
+            arcs = [t for t in timings if t[2].get("timing_type") in ("rising_edge", "falling_edge")]
+            if not arcs:
+                no_arc.append(name)
+                continue
+            delays[name] = first_value(arcs[0], "cell_rise")
+        elif direction == "input" and name not in CLOCKS and name not in NO_SETUP:
+            if "setup_rising" not in kinds:
+                no_arc.append(name)
+    report(not no_arc, f"{item} arcs",
+           "every output has a clock-to-output arc, every timed input a setup arc"
+           if not no_arc else f"{len(no_arc)} pins without their arc, first {sorted(no_arc)[:5]}")
+    return delays
+
+
+def sdc_period(text, clock):
+    match = re.search(r"create_clock\b.*-name\s+" + clock + r"\b.*-period\s+([\d.]+)", text)
+    if not match:
+        match = re.search(r"create_clock\b.*-period\s+([\d.]+).*-name\s+" + clock + r"\b", text)
+    return float(match.group(1)) if match else None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("dir")
@@ -213,17 +299,24 @@ def main():
     args = parser.parse_args()
     top = args.top
     views = {
-        "gds": f"{top}.gds", "lef": f"{top}.lef", "lib_slow": f"{top}_slow.lib",
-        "lib_fast": f"{top}_fast.lib", "netlist": f"{top}.v", "spef_slow": f"{top}.slow.spef",
-        "spef_fast": f"{top}.fast.spef", "sdc_func": f"{top}.func.sdc", "sdc_shift": f"{top}.shift.sdc",
-        "pin_order": "pin_order.txt",
+        "gds": f"{top}.gds", "lef": f"{top}.lef", "netlist": f"{top}.v",
+        "spef_slow": f"{top}.slow.spef", "spef_fast": f"{top}.fast.spef",
+        "sdc_func": f"{top}.func.sdc", "sdc_shift": f"{top}.shift.sdc",
+        "pin_order": "pin_order.txt", "sums": "SHA256SUMS",
     }
+    for mode in MODES:
+        for corner in CORNERS:
+            views[f"lib_{mode}_{corner}"] = f"{top}_{mode}_{corner}.lib"
+            views[f"top_{mode}_{corner}"] = f"{top}_{mode}_{corner}.top.sdc"
     paths = {key: os.path.join(args.dir, name) for key, name in views.items()}
     missing = [name for key, name in views.items()
                if not os.path.isfile(paths[key]) or os.path.getsize(paths[key]) == 0]
-    report(not missing, "files", "all ten views present" if not missing else "missing or empty: " + ", ".join(missing))
+    report(not missing, "files", f"all {len(views)} views present" if not missing else
+           "missing or empty: " + ", ".join(missing))
     if missing:
         return 1
+
+    check_sums(args.dir)
 
     order = read_pin_order(args.pin_order)
     handed = read_pin_order(paths["pin_order"])
@@ -253,76 +346,49 @@ def main():
 
     bare = [name for name in sorted(signal_pins)
             if (lef_pins[name][0] == "input" and lef_pins[name][2] <= 0.0)
-            or (lef_pins[name][0] == "output" and lef_pins[name][3] <= 0.0)]
-    report(not bare, "lef antenna", "every input has a gate area, every output a diffusion area"
-           if not bare else f"{len(bare)} pins without, first {bare[:5]}")
+            or (lef_pins[name][0] == "output" and lef_pins[name][3] <= 0.0)
+            or not any(lef_pins[name][4].get(layer, 0.0) > 0.0 for layer in lef_pins[name][5])]
+    report(not bare, "lef antenna", "every input has a gate area, every output a diffusion area, "
+           "every pin a partial metal area on its own layer" if not bare else
+           f"{len(bare)} pins without, first {bare[:5]}")
 
     tops, outline = gds_outline(paths["gds"], top)
     report(tops == [top] and all(abs(a - b) < 0.001 for a, b in zip(outline, die)), "gds outline",
            f"top cells {tops}, {outline[0]:.2f} x {outline[1]:.2f} um against the die {die}")
 
-    clock_to_output = {}
-    for corner, voltage in (("slow", 1.08), ("fast", 1.32)):
-        library = parse_liberty(read(paths[f"lib_{corner}"]))
-        cells = [child for child in library[3] if child[0] == "cell"]
-        item = f"liberty {corner}"
-        if [cell[1][0] for cell in cells] != [top]:
-            report(False, item, f"cells {[cell[1][0] for cell in cells]}, expected only {top}")
-            continue
-        nominal = float(library[2].get("nom_voltage", "nan"))
-        report(abs(nominal - voltage) < 1e-6, f"{item} voltage", f"{nominal} V, expected {voltage} V")
-        pins = liberty_pins(cells[0])
-        # OpenSTA writes the supplies as input pins without arcs
-        supplies = {name for name in POWER_PINS if name in pins and not pins[name][2]}
-        for name in supplies:
-            del pins[name]
-        report(set(pins) == expected and supplies == set(POWER_PINS), f"{item} pins",
-               f"{len(pins)} pins as the pin order, supplies {sorted(supplies)} without arcs"
-               if set(pins) == expected and supplies == set(POWER_PINS) else
-               f"not in the pin order: {sorted(set(pins) - expected)[:5]}; "
-               f"missing: {sorted(expected - set(pins))[:5]}; supplies {sorted(supplies)}")
-        wrong = [name for name in set(pins) & set(ports) if pins[name][0] != ports[name]]
-        report(not wrong, f"{item} directions", "as the netlist" if not wrong else f"differ: {sorted(wrong)[:5]}")
-        not_clocks = [name for name in CLOCKS if pins.get(name, (None, {}, []))[1].get("clock") != "true"]
-        report(not not_clocks, f"{item} clocks", "core_clk and ring_clk are clocks" if not not_clocks else
-               f"not clocks: {not_clocks}")
-        delays = {}
-        no_arc = []
-        for name, (direction, _, timings) in pins.items():
-            kinds = {timing[2].get("timing_type") for timing in timings}
-            if direction == "output":
-                arcs = [t for t in timings if t[2].get("timing_type") in ("rising_edge", "falling_edge")]
-                if not arcs:
-                    no_arc.append(name)
-                    continue
-                delays[name] = first_value(arcs[0], "cell_rise")
-            elif direction == "input" and name not in CLOCKS and name not in NO_SETUP:
-                if "setup_rising" not in kinds:
-                    no_arc.append(name)
-        report(not no_arc, f"{item} arcs",
-               f"every output has a clock-to-output arc, every timed input a setup arc"
-               if not no_arc else f"{len(no_arc)} pins without their arc, first {sorted(no_arc)[:5]}")
-        clock_to_output[corner] = delays
-
-    if "slow" in clock_to_output and "fast" in clock_to_output:
+    for mode, held in MODES.items():
+        clock_to_output = {}
+        for corner, voltage in CORNERS.items():
+            clock_to_output[corner] = check_liberty(paths[f"lib_{mode}_{corner}"], f"liberty {mode} {corner}",
+                                                    voltage, top, expected, ports)
         slow, fast = clock_to_output["slow"], clock_to_output["fast"]
         common = [name for name in slow if name in fast and slow[name] is not None and fast[name] is not None]
         not_faster = [name for name in common if not fast[name] < slow[name]]
-        report(bool(common) and not not_faster, "liberty corners",
+        report(bool(common) and not not_faster, f"liberty {mode} corners",
                f"the fast clock-to-output is below the slow one at all {len(common)} outputs "
                f"(at most {max(fast[n] for n in common):.3f} ns fast, {max(slow[n] for n in common):.3f} ns slow)"
                if common and not not_faster else
                f"{len(not_faster)} of {len(common)} outputs not faster at the fast corner, first {sorted(not_faster)[:3]}")
 
-    for mode, shift in (("func", "0"), ("shift", "1")):
         text = read(paths[f"sdc_{mode}"])
         clocks = [name for name in CLOCKS if not re.search(r"create_clock\b.*-name\s+" + name + r"\b", text)]
-        case = re.search(r"set_case_analysis\s+" + shift + r"\s+\[get_ports\s+\{?scan_en\}?\]", text)
+        case = re.search(r"set_case_analysis\s+" + held + r"\s+\[get_ports\s+\{?scan_en\}?\]", text)
         report(not clocks and bool(case), f"sdc {mode}",
-               f"both clocks, scan_en held at {shift}" if not clocks and case else
-               f"clocks missing: {clocks}; scan_en at {shift}: {bool(case)}")
+               f"both clocks, scan_en held at {held}" if not clocks and case else
+               f"clocks missing: {clocks}; scan_en at {held}: {bool(case)}")
+        periods = {name: sdc_period(text, name) for name in CLOCKS}
+        for corner in CORNERS:
+            top_text = read(paths[f"top_{mode}_{corner}"])
+            top_periods = {name: sdc_period(top_text, name) for name in CLOCKS}
+            top_case = re.search(r"set_case_analysis\s+" + held + r"\s+\[get_ports\s+\{?scan_en\}?\]", top_text)
+            propagated = re.search(r"^set_propagated_clock\b", top_text, re.M)
+            ok = top_periods == periods and None not in periods.values() and bool(top_case) and bool(propagated)
+            report(ok, f"sdc top {mode} {corner}",
+                   f"clocks as the block's {mode} constraints, propagated, scan_en held at {held}" if ok else
+                   f"periods {top_periods} against {periods}; scan_en at {held}: {bool(top_case)}; "
+                   f"propagated: {bool(propagated)}")
 
-    spefs = {corner: read(paths[f"spef_{corner}"]) for corner in ("slow", "fast")}
+    spefs = {corner: read(paths[f"spef_{corner}"]) for corner in CORNERS}
     designs = {corner: re.search(r'^\*DESIGN\s+"?([^"\s]+)"?', text, re.M) for corner, text in spefs.items()}
     names = {corner: match.group(1) if match else None for corner, match in designs.items()}
     report(all(name == top for name in names.values()) and spefs["slow"] != spefs["fast"], "spef",

@@ -6,7 +6,7 @@ import sys
 
 path = os.path.join(sys.argv[1], "nalanda_cpl.lef")
 text = open(path).read()
-text, count = re.subn(r"^    ANTENNA(MODEL|GATEAREA|DIFFAREA) .*\n", "", text, flags=re.M)
+text, count = re.subn(r"^    ANTENNA\w+ .*\n", "", text, flags=re.M)
 if count == 0:
     sys.exit("no antenna values in the abstract")
 os.remove(path)

@@ -72,7 +72,7 @@ own figures are marked as such.
 | mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | route-11 |
 | pixel rate, frames dropped | 2 pixels a cycle, none | 2.0, 0 | route-11 (bench, workload) |
 | search of 512 tips, 16 passes | 16 x 512 / LANES + 1,476 cycles | 3,513 cycles at the ports, drain and extraction included: 1,465 beyond streaming | route-11 (bench, workload) |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, pin order | written by `make handoff` and checked against one another | route-11 |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, pin order | written by `make handoff` in both modes, checked against one another and accepted by a top built from them alone | route-11 database |
 
 The cell count is 1.78 times the planned 32,000 at the smallest legal lane
 count. Neither the function nor the lane count was changed to reach the plan's
@@ -143,12 +143,15 @@ only when the content of its inputs changes:
     make synth-count        # cells by unit after synthesis
 
 The own checks alone, on the final database: `make own-checks`, or
-`scan-shift`, `four-state`, `port-targets` and their `-bad` targets.
+`scan-shift`, `four-state`, `port-targets`, `power-gating` and their `-bad`
+targets.
 
-The hand-off views of the final database (GDS, abstract LEF, Liberty at the
-slow and fast corners, scan-inserted netlist, SPEF at both corners, SDC of
-both modes, pin order) go to `build/handoff/`, checked against one another
-and the pin order (`doc/integration.rst`):
+The hand-off views of the final database (GDS, abstract LEF with antenna
+areas, Liberty in both modes at the slow and fast corners with supply pins,
+constraints for a top, scan-inserted netlist, SPEF at both corners, SDC of
+both modes, pin order, SHA-256 sums) go to `build/handoff/`. They are checked
+against one another, read back, and accepted by a top that is built, routed
+and timed from them alone (`doc/integration.rst`):
 
     make handoff
 
@@ -161,11 +164,13 @@ The project's own scripts cover what the command does not measure:
 |---|---|
 | `scripts/scan_shift.py` | every chain traced in the netlist and shifted in Verilator, lengths equal |
 | `scripts/four_state.py` | no control output unknown after reset, in Icarus with the kit's cell models, in test and functional mode |
+| `scripts/power_gating.py` | in the RTL bench wrapped by `tb/power_gating_tb.sv`, tip banks enabled only to be written or read, lane and solver clocks rising only after their gate took the enable, and the solver's differences changing only on a load |
 | `scripts/port_targets.tcl` | utilization and outline, clock skew and insertion delay at the port registers, pin sides and order |
 | `scripts/passthrough_latency.py` | flops on every west-to-east path of the netlist |
 | `scripts/check_floorplan.tcl` | placed design against the floorplan and scan targets, in CI |
-| `scripts/handoff_check.py` | hand-off views present, their pins, directions and outline alike, antenna values on the abstract's pins, both Liberty corners distinct, both modes' clocks |
-| `scripts/handoff_read.tcl` | the abstract and both Liberty views read back into OpenROAD without a warning |
+| `scripts/handoff_check.py` | hand-off views present, their pins, directions and outline alike, antenna values on the abstract's pins, Liberty corners distinct and supplies as pg pins, both modes' clocks, the SHA-256 sums |
+| `scripts/handoff_read.tcl` | the abstract and the four Liberty views read back into OpenROAD without a warning |
+| `scripts/handoff_accept.tcl` | a top built from the views alone: the block placed as a macro, its supplies joined from TopMetal2, every signal routed on Metal2 to Metal5 without a marker, antenna ratios with the abstract's partial areas, timing in both modes at both corners |
 
 Each has bad inputs in `tests/cases/` that it must refuse. The scan outputs
 carry unknown scan data after a reset, since the chains end on datapath
