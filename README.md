@@ -128,13 +128,20 @@ reroute rounds and DRC each took about twice as long:
 The ECO stage between routing and the final database (`ECO=1`, the default)
 repairs slew, capacitance, setup, hold and antennas on the extracted routed
 database, extracted as the sign-off extracts (its via resistances,
-capacitance times 1.12 at the slow corner and 0.88 at the fast one). Its
-detailed route stops after six iterations; the nets that the router's markers
-name then lose their wires and are routed again, and nets over the antenna
-ratio get diodes once a round's routes are clean and complete, for up to
-`ECO_RIP_ROUNDS` (5) rounds. A second pass (`ECO_PASSES`, 2) extracts the
-first pass's result and repairs what it left. `ECO=0` takes the routed
-database as it is.
+capacitance times 1.12 at the slow corner and 0.88 at the fast one). A pass
+is judged at the margins that repair keeps (hold 0.10 ns at both corners,
+setup 0.15 ns, 10% of every slew and capacitance limit free). After
+`repair_timing -hold`, which estimates every net by placement, the pass reads
+the extracted parasitics again and gives each register or SRAM input still
+under the hold margin a `sg13g2_dlygate4sd3_1` where its setup has 2.0 ns to
+spare; an output port under the margin is reported, since its hold rests on
+the port budget. Its detailed route stops after six iterations; the nets that
+the router's markers name then lose their wires and are routed again, and
+nets over the antenna ratio get diodes once a round's routes are clean and
+complete, for up to `ECO_RIP_ROUNDS` (5) rounds. `ECO_PASSES` (3) passes run,
+each extracting and judging the one before it; a pass that finds nothing to
+repair changes nothing. The last pass's own routes are judged only by the
+sign-off. `ECO=0` takes the routed database as it is.
 
 Stages, each restarting from the previous stage's saved database and redone
 only when the content of its inputs changes:
@@ -175,8 +182,16 @@ The project's own scripts cover what the command does not measure:
 Each has bad inputs in `tests/cases/` that it must refuse. The scan outputs
 carry unknown scan data after a reset, since the chains end on datapath
 registers without a reset, and the four-state check reports them without
-failing. Three mutants survive the bench in route-11 (`runs/route11.rst`):
-tip bank 2's enable held at 1, lane 1's clock gate opened in functional mode,
-and the solver's `dax` loaded in every cycle. None has been shown to change
-nothing at the ports, and no test kills them yet; the mutant targets are met
-without them.
+failing.
+
+Three mutants of the command's sample survive its bench: 7 (tip bank 2's
+enable held at 1), 17 (lane 0's test enable inverted at lane 1's clock gate,
+which opens that gate in functional mode) and 94 (the solver's `dax` loaded in
+every cycle). The first two change only power. For the third, a reading of
+the solver found no step that reads `dax` after a cycle in which the extra
+load changes it, so no directed case at the ports was written; that is an
+argument from the RTL, not a proof. The specification states each
+behaviour, and the own power-gating check asserts it and fails on each of the
+three mutants (`tests/cases/power_gating_bad/`). The command's mutant figure
+still counts them as survivors, since its bench does not run the wrapper
+with those assertions.
