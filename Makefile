@@ -167,6 +167,11 @@ own-checks: $(OWN_CHECKS)
 
 # every check runs, whatever an earlier one gave, and any failure fails the
 # target. RELEASE=1 applies the release bars, under which nothing may be open
+# and the figures are compared with runs/signoff.csv. The command refuses to
+# record in a release run, so the two are refused here before the flow starts
+ifeq ($(filter 1,$(RECORD))$(filter 1,$(RELEASE)),11)
+$(error RECORD=1 and RELEASE=1 exclude each other: a release run compares its figures with runs/signoff.csv, which a run of its own records)
+endif
 signoff: final
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out build/signoff/$(DESIGN) \

@@ -124,7 +124,10 @@ reroute rounds and DRC each took about twice as long:
     make signoff
 
 `make signoff` fails while the command's verdict is not SIGNOFF PASS; with
-`RECORD=1` the command also writes the run's figures to `runs/signoff.csv`.
+`RECORD=1` the command also writes the run's figures to `runs/signoff.csv`,
+and with `RELEASE=1` it applies its release bars, under which nothing may be
+open and the figures must lie within 2% of `runs/signoff.csv`. The command
+refuses to record in a release run, so `make` refuses the two together.
 The ECO stage between routing and the final database (`ECO=1`, the default)
 repairs slew, capacitance, setup, hold and antennas on the extracted routed
 database, extracted as the sign-off extracts (its via resistances,
