@@ -7,7 +7,7 @@ plan and the requirements. Each row gives the failing case, its severity, the
 fix in the specification and the test or run that covers it. Bench runs are
 named as in ``design.json`` and run by ``signoff run signoff/nalanda_cpl.toml
 --only bench``. Case files are in ``tests/cases/``. Every listed run passed on
-the RTL at LANES 4 in route-11's bench check.
+the RTL at LANES 4 in release-1's bench check (16 of 16 items).
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +68,7 @@ the RTL at LANES 4 in route-11's bench check.
        status bits and labeling stops to the next start of frame.
      - ``dr5_format`` case in run ``test=format``. It failed on the frame of
        1,100-pixel rows until the bench's pair index took a stride of 1,024
-       (``bff8ee6``), and has passed since (route-11's bench check)
+       (``bff8ee6``), and has passed since (last in release-1's bench check)
    * - DR-6
      - Lane channels of 140 um under the tip banks reach 85 to 120% density.
      - serious

@@ -7,7 +7,7 @@ latency and reports the lift of every lead tip on its report stream. These
 notes give a top level what it needs to place, connect and time the block from
 its hand-off views alone. The ports and their behaviour are in
 ``interface.rst``, and clocks, modes, resets and the floorplan in
-``specification.rst``. Figures are from run route-11 unless a line says
+``specification.rst``. Figures are from run release-1 unless a line says
 otherwise.
 
 Hand-off views
@@ -85,7 +85,7 @@ with horizontal TopMetal2 stripes across the block. The acceptance check uses
 stripes 2.2 um wide at a 75.6 um pitch with 35.6 um between ``VDD`` and
 ``VSS``, and all 59 pins get vias.
 
-The static drop inside the block was 1.55 mV on ``VDD`` and 1.56 mV on ``VSS``
+The static drop inside the block was 1.55 mV on ``VDD`` and 1.57 mV on ``VSS``
 (0.13%), with all TopMetal1 pins as feed points. The drop in the top adds to
 it.
 
@@ -125,12 +125,12 @@ the same figures.
      - Mean arrival at the registers
    * - ``core_clk``
      - slow
-     - 1.932 to 3.409 ns
-     - 2.368 ns
+     - 1.931 to 3.438 ns
+     - 2.369 ns
    * - ``core_clk``
      - fast
-     - 0.882 to 1.696 ns
-     - 1.085 ns
+     - 0.881 to 1.712 ns
+     - 1.086 ns
    * - ``ring_clk``
      - slow
      - 1.181 to 1.390 ns
@@ -140,9 +140,9 @@ the same figures.
      - 0.531 to 0.654 ns
      - 0.573 ns
 
-The port registers of ``core_clk`` lie within 0.271 ns of the mean at the
+The port registers of ``core_clk`` lie within 0.278 ns of the mean at the
 slow corner (sign-off port skew). The sign-off measures its mean arrival of
-2.607 ns from the top port through the ``sg13g2_buf_4`` that the block's
+2.608 ns from the top port through the ``sg13g2_buf_4`` that the block's
 constraints put on each input, which the models leave out.
 
 Port budgets
@@ -331,7 +331,7 @@ once to route and once for each mode at each corner, with its work files in
    its ``.top.sdc`` and the wires. Fail when a port with a budget reaches no
    check, on an unconstrained endpoint, or on negative slack.
 
-On route-11's views the check passes in about 7 s at four threads. Its top
+On release-1's views the check passes. Its top
 wires leave the largest cumulative antenna ratio at 147.6 against the kit's
 200.
 
@@ -344,15 +344,15 @@ wires leave the largest cumulative antenna ratio at 147.6 against the kit's
      - Hold slack
    * - ``func``
      - slow
-     - +1.104 ns
+     - +1.101 ns
      - +0.604 ns
    * - ``func``
      - fast
-     - +2.939 ns
+     - +2.938 ns
      - +0.185 ns
    * - ``shift``
      - slow
-     - +19.071 ns
+     - +19.072 ns
      - +0.604 ns
    * - ``shift``
      - fast

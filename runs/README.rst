@@ -123,6 +123,17 @@ extraction. Records are in this folder.
      - 0
      - 0, DRC and LVS pass, no antenna net
      - 923,584 placed
+   * - release-1
+     - a38c18b
+     - 4
+     - final and GDS with ECO, whole sign-off under the release bars with the
+       lock compared, own checks, one command; hand-off views accepted
+     - +0.246 (sign-off)
+     - 0
+     - +0.096
+     - 0
+     - 0, DRC and LVS pass, no antenna net
+     - 923,807 final
 
 ``signoff.csv`` holds the main figures of route-11, written by ``signoff run
 --record`` in that run's build (``make signoff RECORD=1``), against which the
@@ -141,4 +152,4 @@ from one commit.
 Records: ``trial.rst`` (rows trial-8 and trial-4), ``route.rst`` (route-4),
 ``route5.rst`` (route-5), ``route6.rst`` (route-6), ``route7.rst`` (route-7),
 ``route8.rst`` (route-8), ``route9.rst`` (route-9), ``route11.rst``
-(route-11).
+(route-11), ``release1.rst`` (release-1).

@@ -8,14 +8,74 @@ plane over up to 512 tips and reports every tip's lift, the coplanarity and a
 verdict on a valid/ready stream. It is one flat IHP SG13G2 block, `nalanda_cpl`,
 at 115 MHz, with eight SRAM macros.
 
-![routed layout, run route-11](runs/route11_layout.png)
+![routed layout, run release-1](runs/release1_layout.png)
 
-The design is signed off: one `make signoff` from a clean checkout of commit
-`f79abfb` ran end to end, through the ECO stage, the command's whole run in
-both modes at every corner and the own checks, and the command gave SIGNOFF
-PASS with every own check passing (run route-11, 230 minutes at eight
-threads). `signoff/pending` is empty. `runs/route11.rst` gives the tool's
-lines, the thin margins and the three surviving mutants.
+Release 1.0 is signed off: one `make signoff NUM_THREADS=8 RELEASE=1` from a
+clean checkout of commit `a38c18b`, with the specification's locked limits
+beside it, ran from RTL through the ECO stage to GDS, the command's whole run
+under its release bars in both modes at every corner, and the own checks. The
+command gave SIGNOFF PASS with `lock`, `goals` (the frozen outline's die
+area among them) and `record` passing, and every own check passed (run
+release-1, 156 minutes at eight threads). `make handoff` then wrote the
+hand-off views from that database, and the acceptance check, a top built,
+routed and timed from those views alone, passed on them. `signoff/pending`
+is empty and no bench item is pending. What stays open is in the release
+section: thin margins and a flow weakness, none of them a failed check.
+`runs/release1.rst` gives the tool's lines.
+
+## Release 1.0
+
+| | |
+|---|---|
+| version | 1.0 |
+| commit | `a38c18b` |
+| run | release-1, `make signoff NUM_THREADS=8 RELEASE=1` from a clean checkout with the locked limits beside it, then `make handoff NUM_THREADS=8` on its database (`runs/release1.rst`) |
+| signed off | SIGNOFF PASS under the release bars, 30 checks passed (`lock`, `goals` and `record` among them), none failed or pending; every own check and every hand-off check passed, the acceptance check included |
+| pending | none: `signoff/pending` is empty and no bench item is pending |
+
+What stays open, none of it a failed check:
+
+- Hold at the fast corner is +0.096 ns against the flow's repair margin of
+  0.10 ns; the flow's and the sign-off's figures agree.
+- The worst slew is 1.451 ns against 1.5 (3.3% free). The flow repairs to
+  10%, but its resizer judges a net by the placement estimate (29.9 fF of wire
+  on that net, 80.7 fF extracted) and leaves it; the ECO gives hold misses by
+  extraction a delay cell but has no such step for slew. The last ECO pass's
+  own reroute is judged only by the sign-off.
+- The search takes 1,465 cycles beyond streaming against 1,476; the report
+  input's clock insertion is 2.947 ns against the own 3.0 ns, with its reason
+  in the specification.
+- The command's mutant sample counts survivors 7, 17 and 94; the own
+  power-gating check fails on each.
+- DRC under the release bars ran 590 rules: the command leaves the kit's
+  extra rules out of a release of over 10,000 cells. Route-11's database, run
+  without the release bars, passed 862. Density was not checked.
+
+Hand-off views, as the release run wrote them to `build/handoff/`. A repeat at
+eight threads gives the same files, except that the GDS carries the time it
+was written in its library and structure headers and each SPEF in its
+`*DATE` line, so those three sums change with the run (the first release attempt, on `6afb606`, whose stage inputs are the same,
+gave a netlist, abstract, Liberty views and constraints identical byte for
+byte, and GDS and SPEF that differ only there).
+
+| File | View | SHA-256 |
+|---|---|---|
+| `nalanda_cpl.fast.spef` | parasitics, fast corner | `f05e46471d967b9422aeddacc84f8871cd76f81515d1d63cf97af19d426e3868` |
+| `nalanda_cpl.func.sdc` | block constraints, func | `f931ee7034458e588e3ee6c09c98fca1ca43287e481fa48f7f50ed837d18c1cf` |
+| `nalanda_cpl.gds` | layout | `2e53b07457671c73fc2ddb5aca2ed2e777fea7d63dee905dfc04a479e4534a87` |
+| `nalanda_cpl.lef` | abstract, with antenna areas | `7801f973cedda0e356b9218139dc955837925f326ebf22258c48c0d14696520a` |
+| `nalanda_cpl.shift.sdc` | block constraints, shift | `bcc774b0be66f71c606192fe66d10a53974688765097e554a1715ac1f8c69c06` |
+| `nalanda_cpl.slow.spef` | parasitics, slow corner | `ae81fabde66942452e8a6c78a0a5284ce34fc53716d87afa0f145d5b4f4551fa` |
+| `nalanda_cpl.v` | scan-inserted netlist | `99a310e450176e81e5c7c41a7905672042fb3aff2c18797bb6491ca57e3da122` |
+| `nalanda_cpl_func_fast.lib` | Liberty, func, fast corner | `fcc3fc2ef25a3c0aaef511b93c8c28324648d5b94cf1746a5fe4b3a31f93f5f0` |
+| `nalanda_cpl_func_fast.top.sdc` | top constraints for that view | `30a7b7671a984efd626d7280024e80ef5fac82babdb479676dd7223fe3760ad0` |
+| `nalanda_cpl_func_slow.lib` | Liberty, func, slow corner | `c328d8a9bb0d7794839732be3e66649fd6a5c455849b951477d195654e8dab10` |
+| `nalanda_cpl_func_slow.top.sdc` | top constraints for that view | `99b4ca7db40990117a411b2ee8d8ddf8e5ee5ae877acc1b6e7757aa8dfe992fb` |
+| `nalanda_cpl_shift_fast.lib` | Liberty, shift, fast corner | `447c0692d3e6bc9e8c9319bf8dd560690cca016a16f2533353776a19fb77eced` |
+| `nalanda_cpl_shift_fast.top.sdc` | top constraints for that view | `fdf3500bb5f62b1ced7fb7de1f79d95630dceab9b61d8cf22be19e0a471e5fa2` |
+| `nalanda_cpl_shift_slow.lib` | Liberty, shift, slow corner | `3be1e258486c3ec8bf384e94c48196e22c2e70a712e47f034013270b2a8c23a2` |
+| `nalanda_cpl_shift_slow.top.sdc` | top constraints for that view | `3cccaaca7c23084d4b9e61377f77dcb158992fcb59450450b2300d835038940a` |
+| `pin_order.txt` | pin order | `32a58f5571a42b3c7ccaaf51c6c5e5c2120436999a8fff5fdd58fe5ec9f97956` |
 
 ## RTL freeze
 
@@ -49,30 +109,30 @@ own figures are marked as such.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner, setup | 8.695 ns, 0.26 ns uncertainty, 5% OCV | +0.243 ns, TNS 0, met in both modes at every corner (sign-off); +0.231 ns in the flow | route-11 |
-| hold, fast corner | met, 50 ps uncertainty | +0.021 ns, met in both modes at every corner (sign-off) | route-11 |
-| ring clock and scan shift | 25 MHz | met (sign-off, modes func and shift); shift setup +18.5 ns slow | route-11 |
-| port budgets | west 3.5 ns, east 3.9 ns, report 4.3 ns, ring 16 ns | met; the sign-off's sdc check holds the constraints to them | route-11 |
-| clock skew at the port registers | 0.30 ns in each port group (own); 0.5 ns from the mean (sign-off) | at most 0.240 ns in a group (report input, slow) by the own check; sign-off 0.271 ns, 0 of 151 port registers over | route-11 |
-| clock insertion at the port registers | at most 3.0 ns (own) | 2.939 ns slow, 1.385 ns fast at most (report input) | route-11 |
-| clock slew | 150 ps at the typical corner (sign-off) | 86.0 ps | route-11 |
-| pass-through latency, pin to pin | constant, at most 7 cycles | 6 cycles in every bench run; 7 flops on every loop-free west-to-east path of the routed netlist (paths through the registers that feed back on themselves, into east_tip and east_label, are listed and left out) | route-11 |
-| outline | 1.6:1, west to east, 47% at freeze | core 2,211.36 x 1,383.48 um, 1.598:1; 47.3% at the floorplan, 52.4% routed | route-11 |
-| edges and pin order | west, east, north as specified, none south | every pin on its edge and in the order of pin_order.txt (west 31, east 77, north 28) | route-11 |
-| layers | Metal1 to Metal5 for signals | routing check passes with Metal5 as the top signal layer; no global-route overflow | route-11 |
-| static IR drop | 3% per rail | 0.129% VDD, 0.130% VSS, ideal feed at every TopMetal1 pin | route-11 |
-| power | not specified | 51.8 mW on the workload (typical corner) | route-11 |
-| DRC, LVS | clean, no waiver | DRC passes (862 rules of the kit's KLayout deck, density not checked); LVS passes with the SRAMs as black boxes | route-11 |
-| antennas | none | none | route-11 |
-| slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 1.467 ns against 1.5, worst SRAM output load 17.2 fF against 64 | route-11 |
-| scan | 8 chains on core_clk, 1 on ring_clk | every chain shifts at its traced length, 667 or 668 flops on core_clk and 269 on ring_clk | route-11 |
-| four-state after reset | no control output unknown | every control output known in test and functional mode; scan outputs carry unknown scan data | route-11 |
-| size | about 32,000 cells | 56,919 cells after synthesis, 63,427 placed | route-11 |
-| coverage, lines and branches | 90% | 98.5% lines, 97.6% branches | route-11 |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | route-11 |
-| pixel rate, frames dropped | 2 pixels a cycle, none | 2.0, 0 | route-11 (bench, workload) |
-| search of 512 tips, 16 passes | 16 x 512 / LANES + 1,476 cycles | 3,513 cycles at the ports, drain and extraction included: 1,465 beyond streaming | route-11 (bench, workload) |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, pin order | written by `make handoff` in both modes, checked against one another and accepted by a top built from them alone | route-11 database |
+| core clock, slow corner, setup | 8.695 ns, 0.26 ns uncertainty, 5% OCV | +0.246 ns, TNS 0, met in both modes at every corner (sign-off); +0.246 ns in the flow | release-1 |
+| hold, fast corner | met, 50 ps uncertainty | +0.096 ns, met in both modes at every corner (sign-off); +0.096 ns in the flow, which repairs to 0.10 ns | release-1 |
+| ring clock and scan shift | 25 MHz | met (sign-off, modes func and shift); shift setup +18.5 ns slow | release-1 |
+| port budgets | west 3.5 ns, east 3.9 ns, report 4.3 ns, ring 16 ns | met; the sign-off's sdc check holds the constraints to them | release-1 |
+| clock skew at the port registers | 0.30 ns in each port group (own); 0.5 ns from the mean (sign-off) | at most 0.249 ns in a group (report input, slow) by the own check; sign-off 0.278 ns, 0 of 151 port registers over | release-1 |
+| clock insertion at the port registers | at most 3.0 ns (own) | 2.947 ns slow, 1.392 ns fast at most (report input; the specification gives the reason it stands) | release-1 |
+| clock slew | 150 ps at the typical corner (sign-off) | 85.8 ps | release-1 |
+| pass-through latency, pin to pin | constant, at most 7 cycles | 6 cycles in every bench run; 7 flops on every loop-free west-to-east path of the routed netlist (paths through the registers that feed back on themselves, into east_tip and east_label, are listed and left out) | release-1 |
+| outline | 1.6:1, west to east, 47% at freeze | core 2,211.36 x 1,383.48 um, 1.598:1; die 3,137,874 um2 (the locked goal); 47.3% at the floorplan, 52.4% routed | release-1 |
+| edges and pin order | west, east, north as specified, none south | every pin on its edge and in the order of pin_order.txt (west 31, east 77, north 28) | release-1 |
+| layers | Metal1 to Metal5 for signals | routing check passes with Metal5 as the top signal layer; no global-route overflow | release-1 |
+| static IR drop | 3% per rail | 0.129% VDD, 0.131% VSS, ideal feed at every TopMetal1 pin | release-1 |
+| power | not specified | 51.8 mW on the workload (typical corner) | release-1 |
+| DRC, LVS | clean, no waiver | DRC passes (590 rules of the kit's KLayout deck under the release bars, which leave out the kit's extra rules at this size; 862 in route-11; density not checked); LVS passes with the SRAMs as black boxes | release-1 |
+| antennas | none | none | release-1 |
+| slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 1.451 ns against 1.5 (3.3% free; the flow repairs to 10%, see `runs/release1.rst`), worst SRAM output load 20.0 fF against 64 | release-1 |
+| scan | 8 chains on core_clk, 1 on ring_clk | every chain shifts at its traced length, 667 or 668 flops on core_clk and 269 on ring_clk | release-1 |
+| four-state after reset | no control output unknown | every control output known in test and functional mode; scan outputs carry unknown scan data | release-1 |
+| size | about 32,000 cells | 56,919 cells after synthesis, 63,447 in the final database | release-1 |
+| coverage, lines and branches | 90% | 98.5% lines, 97.6% branches | release-1 |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20; the own power-gating check fails on each of the three survivors | release-1 |
+| pixel rate, frames dropped | 2 pixels a cycle, none | 2.0, 0 | release-1 (bench, workload) |
+| search of 512 tips, 16 passes | 16 x 512 / LANES + 1,476 cycles | 3,513 cycles at the ports, drain and extraction included: 1,465 beyond streaming | release-1 (bench, workload) |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, pin order | written by `make handoff`: Liberty in both modes at both corners with supply pins, antenna areas on every pin; checked against one another and accepted by a top built, routed and timed from them alone | release-1 |
 
 The cell count is 1.78 times the planned 32,000 at the smallest legal lane
 count. Neither the function nor the lane count was changed to reach the plan's
@@ -113,13 +173,15 @@ lock,design,bench,coverage,mutants`, the flow through placement with its checks
 connections), the floorplan and scan target check with its bad cases, and
 `signoff run --early` on the placed database. It took 674 s at four threads
 alone (commit `f03fe7d`), 26 minutes beside an eight-thread flow run (commit
-`f79abfb`) and about 13 minutes alone on another machine of the same kind
-(commit `e0497ba`).
+`f79abfb`), about 13 minutes alone on another machine of the same kind
+(commit `e0497ba`) and 11 minutes beside an eight-thread flow run on a faster
+one (commit `4d9256c`).
 
 The whole sign-off, from a clean checkout to GDS, the command and the own
-checks: 127 minutes at eight threads in route-9 and 230 minutes in route-11,
-on another machine of the same kind, where detailed routing, the ECO's
-reroute rounds and DRC each took about twice as long:
+checks: 156 minutes at eight threads in release-1, of which the three ECO
+passes of five reroute rounds each took 101; 127 minutes in route-9 and 230
+minutes in route-11, on other machines of the same kind, where placement took
+up to three times as long:
 
     make signoff
 
