@@ -135,10 +135,12 @@ extraction. Records are in this folder.
      - 0, DRC and LVS pass, no antenna net
      - 923,807 final
 
-``signoff.csv`` holds the main figures of route-11, written by ``signoff run
---record`` in that run's build (``make signoff RECORD=1``), against which the
-command's ``record`` check compares later runs. It held route-7's before, and
-route-8 passed that check.
+``signoff.csv`` holds the main figures of release-1, written by ``signoff
+run --record`` on that run's database in a run of its own after the release
+run (the command refuses to record in a release run; that run also gave
+SIGNOFF PASS, 29 checks passed, ``record`` not applicable). Release-1 itself
+was compared with route-11's figures and passed that check; the file held
+route-7's before that, and route-8 passed against them.
 
 Route-10 ran in a clean clone of ``ce19c88``, which was brought forward to
 ``fc62d5f`` (the ECO's setup margin) during its detailed route, before its ECO

@@ -56,9 +56,13 @@ used); the router and the ECO's last round left 0 markers. 63,447 cells take
 923,807 um2, 52.4% of the core with the macros. DRC under the release bars ran
 590 rules of the kit's KLayout deck: the command leaves the kit's extra rules
 out of a release of over 10,000 cells, and does not check density (route-11,
-without the release bars, ran 862). ``runs/signoff.csv`` still holds
-route-11's figures, and this run's lie within 2% of them (``record``, 25 of
-25).
+without the release bars, ran 862). The ``record`` check compared this run with
+route-11's figures in ``runs/signoff.csv`` (25 of 25 within 2%). After it,
+``signoff run --record`` in a run of its own on this database (SIGNOFF PASS,
+29 passed) wrote this run's figures to that file: hold slack 0.020541 to 0.096137 ns,
+setup slack 0.243231 to 0.246164 ns, cell area 923,584 to 923,807 um2, wire
+length 3.59953e+06 to 3.59878e+06 um and power 51.838 to 51.844 mW; the
+other figures are unchanged.
 
 Flow against sign-off
 ---------------------

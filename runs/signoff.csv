@@ -7,18 +7,18 @@ nalanda_cpl,bench_pixel_rate,2
 nalanda_cpl,bench_search_cycles,3513
 nalanda_cpl,bench_search_passes,16
 nalanda_cpl,bench_search_tips,512
-nalanda_cpl,cell_area_um2,923584
+nalanda_cpl,cell_area_um2,923807
 nalanda_cpl,core_area_um2,3.05937e+06
 nalanda_cpl,die_area_um2,3.13787e+06
 nalanda_cpl,excepted_endpoints,2968
 nalanda_cpl,exceptions,12
-nalanda_cpl,hold_slack_ns,0.020541
+nalanda_cpl,hold_slack_ns,0.096137
 nalanda_cpl,max_delays_ns,48.695
 nalanda_cpl,passthrough_latency_spread,0
 nalanda_cpl,period_ns,8.695
-nalanda_cpl,power_mw,51.8381
+nalanda_cpl,power_mw,51.8436
 nalanda_cpl,search_cycles_beyond_streaming,1465
-nalanda_cpl,setup_slack_ns,0.243231
+nalanda_cpl,setup_slack_ns,0.246164
 nalanda_cpl,synth_cells,56919
 nalanda_cpl,timed_endpoints,26490
-nalanda_cpl,wire_length_um,3.59953e+06
+nalanda_cpl,wire_length_um,3.59878e+06
