@@ -107,12 +107,15 @@ proc route_top {} {
 
   # floorplan
   # The block sits a whole number of routing pitches and rows from the die's
-  # corner, so that its pins stay on the top's tracks.
+  # corner, so that its pins stay on the top's tracks. The die reaches 480 um
+  # west of the block, as far as the west neighbour's outputs across the
+  # channel, so that each west input gets a top wire of that length.
   set width [um [$master getWidth]]
   set height [um [$master getHeight]]
-  set left 19.2
+  set left 480.0
+  set right 19.2
   set bottom 18.9
-  set die [list 0 0 [expr {$width + 2 * $left}] [expr {$height + 2 * $bottom}]]
+  set die [list 0 0 [expr {$left + $width + $right}] [expr {$height + 2 * $bottom}]]
   initialize_floorplan -die_area $die -core_area [list $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]] \
     -site CoreSite
   foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
