@@ -68,6 +68,187 @@ proc wire_areas {net} {
   return $areas
 }
 
+# a tech LEF ratio, one value or a PWL of diffusion area and ratio, as a list
+# of points
+proc ratio_points {keyword value} {
+  set number {(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?}
+  if {[regexp "^$number\$" $value]} { return [list [list 0.0 $value]] }
+  if {![regexp {^PWL \((.*)\)$} $value -> pairs]} { error "tech LEF $keyword $value not understood" }
+  set points {}
+  while {[regexp "^ *\\( *($number) +($number) *\\)(.*)\$" $pairs -> area ratio pairs]} {
+    if {[llength $points] && $area <= [lindex $points end 0]} {
+      error "tech LEF $keyword $value has its diffusion areas out of order"
+    }
+    lappend points [list $area $ratio]
+  }
+  if {[string trim $pairs] ne "" || ![llength $points]} { error "tech LEF $keyword $value not understood" }
+  return $points
+}
+
+# linear between points and flat beyond the ends
+proc ratio_at {points area} {
+  lassign [lindex $points 0] x0 y0
+  if {$area <= $x0} { return $y0 }
+  foreach point [lrange $points 1 end] {
+    lassign $point x1 y1
+    if {$area <= $x1} { return [expr {$y0 + ($y1 - $y0) * ($area - $x0) / ($x1 - $x0)}] }
+    lassign $point x0 y0
+  }
+  return $y0
+}
+
+proc add_area {areas key area} {
+  return [expr {$area + ([dict exists $areas $key] ? [dict get $areas $key] : 0.0)}]
+}
+
+proc judge_antennas {block} {
+  global dir top platform
+  set pairs {ANTENNAAREARATIO ANTENNADIFFAREARATIO ANTENNACUMAREARATIO ANTENNACUMDIFFAREARATIO}
+
+  # kit rules
+  set types {}
+  set rules {}
+  set layer ""
+  set statement ""
+  set stream [open $platform/lef/sg13g2_tech.lef]
+  foreach line [split [read $stream] \n] {
+    set line [string trim [regsub {#.*$} $line ""]]
+    if {$statement eq "" && ![string match ANTENNA* $line]} {
+      if {[regexp {^LAYER\s+(\S+)$} $line -> layer]} { continue }
+      if {$layer ne "" && [regexp {^TYPE\s+(\w+)\s*;$} $line -> type]} { dict set types $layer $type }
+      if {[regexp {^END\s+(\S+)$} $line -> name] && $name eq $layer} { set layer "" }
+      continue
+    }
+    append statement " $line"
+    if {![string match {*;} $line]} { continue }
+    set statement [regsub -all {\s+} [string trim $statement] " "]
+    if {$layer eq ""} { error "tech LEF antenna statement outside a layer: $statement" }
+    if {[regexp {^ANTENNAMODEL (\S+) ;$} $statement -> model]} {
+      if {$model ne "OXIDE1"} { error "tech LEF layer $layer has ANTENNAMODEL $model, only OXIDE1 is judged" }
+    } elseif {[regexp {^(ANTENNA(?:CUM)?(?:DIFF)?AREARATIO) (.+) ;$} $statement -> keyword value]} {
+      dict set rules $layer $keyword [ratio_points $keyword $value]
+    } else {
+      error "tech LEF statement in layer $layer not understood: $statement"
+    }
+    set statement ""
+  }
+  close $stream
+  if {$statement ne ""} { error "tech LEF ends inside a statement: $statement" }
+
+  # A layer must give each ratio both without and with diffusion, because a
+  # net without a diode is held to the first and a net with one to the second.
+  dict for {layer type} $types {
+    if {$type ni {ROUTING CUT}} { continue }
+    set given 0
+    foreach {plain diffused} $pairs {
+      set count [expr {[dict exists $rules $layer $plain] + [dict exists $rules $layer $diffused]}]
+      if {$count == 1} { error "tech LEF layer $layer has only one of $plain and $diffused" }
+      incr given $count
+    }
+    if {!$given} { error "tech LEF layer $layer has no antenna ratio" }
+  }
+
+  # block pins
+  set directions {}
+  set gates {}
+  set diffusion {}
+  set partial {}
+  set name ""
+  set number {(?:\d+\.?\d*|\.\d+)}
+  set stream [open $dir/$top.lef]
+  foreach line [split [read $stream] \n] {
+    set line [string trim $line]
+    if {[regexp {^PIN\s+(\S+)$} $line -> name]} { continue }
+    if {[regexp {^END\s+(\S+)$} $line -> closed] && $closed eq $name} { set name "" }
+    if {$name eq ""} { continue }
+    if {[regexp {^DIRECTION\s+(\w+)\s*;$} $line -> direction]} { dict set directions $name $direction }
+    if {![string match ANTENNA* $line] || $line eq "ANTENNAMODEL OXIDE1 ;"} { continue }
+    if {[regexp "^ANTENNAGATEAREA\\s+($number)(?:\\s+LAYER\\s+\\S+)?\\s*;\$" $line -> area]} {
+      dict set gates $name [add_area $gates $name $area]
+    } elseif {[regexp "^ANTENNADIFFAREA\\s+($number)(?:\\s+LAYER\\s+\\S+)?\\s*;\$" $line -> area]} {
+      dict set diffusion $name [add_area $diffusion $name $area]
+    } elseif {[regexp "^ANTENNAPARTIAL(?:METAL|CUT)AREA\\s+($number)\\s+LAYER\\s+(\\S+)\\s*;\$" $line -> area layer]} {
+      dict set partial $name $layer $area
+    } else {
+      error "$top.lef pin $name has an antenna statement not understood: $line"
+    }
+  }
+  close $stream
+
+  # each input net
+  # A net's metal on every routing layer is summed against the tightest
+  # cumulative ratio of the layers that it uses, and each cut layer is held
+  # to its own ratio.
+  set inputs 0
+  set judged {}
+  set widest {0.0 ""}
+  dict for {name direction} $directions {
+    if {$direction ne "INPUT"} { continue }
+    incr inputs
+    if {![dict exists $gates $name] || [dict get $gates $name] <= 0} { error "input $name has no ANTENNAGATEAREA in $top.lef" }
+    set gate [dict get $gates $name]
+    set diff [expr {[dict exists $diffusion $name] ? [dict get $diffusion $name] : 0.0}]
+    set areas [wire_areas [$block findNet $name]]
+    set block_metal 0.0
+    if {[dict exists $partial $name]} {
+      dict for {layer area} [dict get $partial $name] {
+        dict set areas $layer [add_area $areas $layer $area]
+        if {[dict exists $types $layer] && [dict get $types $layer] eq "ROUTING"} {
+          set block_metal [expr {$block_metal + $area}]
+        }
+      }
+    }
+    set sums {}
+    set tightest {}
+    dict for {layer area} $areas {
+      if {![dict exists $rules $layer]} { error "net $name has area on $layer, which has no antenna ratio" }
+      set type [dict get $types $layer]
+      dict set sums $type [add_area $sums $type $area]
+      foreach {plain diffused} $pairs {
+        if {![dict exists $rules $layer $plain]} { continue }
+        set keyword [expr {$diff > 0 ? $diffused : $plain}]
+        set ratio [ratio_at [dict get $rules $layer $keyword] $diff]
+        if {[string match *CUM* $plain]} {
+          if {![dict exists $tightest $type] || $ratio < [lindex [dict get $tightest $type] 1]} {
+            dict set tightest $type [list $keyword $ratio]
+          }
+        } else {
+          lappend judged [list [expr {$area / ($ratio * $gate)}] $name "$layer cut" $area $keyword $ratio $gate $diff]
+        }
+      }
+    }
+    dict for {type limit} $tightest {
+      lassign $limit keyword ratio
+      set area [dict get $sums $type]
+      set kind [dict get {ROUTING metal CUT cut} $type]
+      lappend judged [list [expr {$area / ($ratio * $gate)}] $name $kind $area $keyword $ratio $gate $diff]
+      if {$type ne "ROUTING"} { continue }
+      if {$area / $gate > [lindex $widest 0]} { set widest [list [expr {$area / $gate}] $name] }
+      set room [expr {$ratio * $gate - $block_metal}]
+      if {![info exists least] || $room < [lindex $least 0]} { set least [list $room $name] }
+    }
+  }
+  if {!$inputs || ![info exists least]} { error "no routed net into a block input to judge" }
+
+  # Nets are listed from the largest share of their limit.
+  set judged [lsort -real -decreasing -index 0 $judged]
+  set over {}
+  foreach entry $judged {
+    if {[lindex $entry 0] > 1.0 && [lindex $entry 1] ni $over} { lappend over [lindex $entry 1] }
+  }
+  lassign [lindex $judged 0] share name kind area keyword ratio gate diff
+  set rule [format "%s %.0f at %.2f um2 of diffusion" $keyword $ratio $diff]
+  if {[llength $over]} {
+    verdict 0 "antennas" [format "%d of %d nets into block inputs break the kit's rule, first %s: %.2f um2 of %s\
+      on %.4f um2 of gate, over %s (%.2f um2)" \
+      [llength $over] $inputs $name $area $kind $gate $rule [expr {$ratio * $gate}]]
+  } else {
+    verdict 1 "antennas" [format "%d nets into block inputs within the kit's rule, the nearest %s at %.1f%% of\
+      %s; the largest metal ratio %.1f at %s; the least room for top metal %.2f um2 at %s" \
+      $inputs $name [expr {100 * $share}] $rule {*}$widest {*}$least]
+  }
+}
+
 proc route_top {} {
   global dir top work platform
 
@@ -228,62 +409,9 @@ proc route_top {} {
   # antennas of the whole net
   # OpenROAD's antenna check leaves out a macro's partial areas, so each net
   # into a block input is summed here from the abstract and the top's wires.
-  # Diffusion only raises the kit's limits and is left out.
-  set cumulative {}
-  set per_layer {}
-  set type ""
-  set stream [open $platform/lef/sg13g2_tech.lef]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^LAYER\s+(\S+)} $line -> layer]} { set type "" }
-    regexp {^\s+TYPE\s+(\w+)} $line -> type
-    if {$type eq "ROUTING" && [regexp {^\s+ANTENNACUMAREARATIO\s+([\d.]+)} $line -> ratio]} {
-      dict set cumulative $layer $ratio
-    }
-    if {$type eq "CUT" && [regexp {^\s+ANTENNAAREARATIO\s+([\d.]+)} $line -> ratio]} {
-      dict set per_layer $layer $ratio
-    }
-  }
-  close $stream
-  set metal_limit [tcl::mathfunc::min {*}[dict values $cumulative]]
-  set gates {}
-  set partial {}
-  set name ""
-  set stream [open $dir/$top.lef]
-  foreach line [split [read $stream] \n] {
-    regexp {^  PIN\s+(\S+)} $line -> name
-    if {[regexp {ANTENNAGATEAREA\s+([\d.]+)} $line -> area]} { dict set gates $name $area }
-    if {[regexp {ANTENNAPARTIAL(?:METAL|CUT)AREA\s+([\d.]+)\s+LAYER\s+(\S+)} $line -> area layer]} {
-      dict set partial $name $layer $area
-    }
-  }
-  close $stream
-  set inputs 0
-  set over {}
-  set worst 0.0
-  dict for {name gate} $gates {
-    if {$gate <= 0} { continue }
-    incr inputs
-    set areas [wire_areas [$block findNet $name]]
-    set room [expr {$metal_limit * $gate}]
-    if {[dict exists $partial $name]} {
-      dict for {layer area} [dict get $partial $name] {
-        dict set areas $layer [expr {$area + ([dict exists $areas $layer] ? [dict get $areas $layer] : 0.0)}]
-        if {[dict exists $cumulative $layer]} { set room [expr {$room - $area}] }
-      }
-    }
-    if {![info exists least] || $room < [lindex $least 0]} { set least [list $room $name] }
-    set metal 0.0
-    dict for {layer area} $areas {
-      if {[dict exists $cumulative $layer]} { set metal [expr {$metal + $area}] }
-      if {[dict exists $per_layer $layer] && $area / $gate > [dict get $per_layer $layer]} { lappend over "$name $layer" }
-    }
-    set worst [expr {max($worst, $metal / $gate)}]
-    if {$metal / $gate > $metal_limit} { lappend over $name }
-  }
-  verdict [expr {$inputs > 0 && ![llength $over]}] "antennas" [expr {[llength $over] ? \
-    "[llength $over] nets into block inputs over the ratio, first [lindex $over 0]" : \
-    [format "%d nets into block inputs, the largest metal ratio %.1f against %s; the least room for top metal is %.2f um2 at %s" \
-      $inputs $worst $metal_limit {*}$least]}]
+  # The top holds no cell besides the block, so a net's diffusion is the one
+  # that the abstract gives its pin.
+  if {[catch {judge_antennas $block} message]} { verdict 0 "antennas" $message }
 
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
