@@ -69,7 +69,7 @@ report, and the north edge the ring, clocks, resets and scan. The block's
 routing tracks run at a 0.48 um pitch in x and 0.42 um in y on Metal1 to
 Metal5, counted from its origin. Put the origin on a whole number of those
 pitches in the top so that the pins land on top tracks. The acceptance
-check places the block at (19.2, 18.9) um, which is also a whole number of
+check places the block at (480, 18.9) um, which is also a whole number of
 3.78 um rows. The check covers R0 only.
 
 The abstract covers Metal1 to TopMetal1 with obstructions over the whole block
@@ -300,10 +300,37 @@ the part with the largest ratio of area to gate area is scaled to the whole
 gate area. An output's net has no gate in the block and gets the area of all
 its shapes. The block has no diodes added for the hand-off.
 
-The kit allows a cumulative ratio of 200 without diffusion. The pin with the
-least room is ``west_height[3]``, whose net meets one small delay cell and
-leaves 9.61 um2 of top metal, about 48 um of a 0.2 um Metal3 wire. A longer
-top wire to it, or to a pin with similar room, needs a diode at the top.
+The kit's tech LEF sets the limits for each layer. A net without diffusion
+may carry metal of 200 times its gate area, summed over the routing layers
+(``ANTENNACUMAREARATIO``), and cut area of 20 times its gate area on each cut
+layer (``ANTENNAAREARATIO``). A net with diffusion is held instead to ratios
+that rise with its diffusion area (``ANTENNACUMDIFFAREARATIO`` and
+``ANTENNADIFFAREARATIO``), linear between the points below. The limit is the
+ratio times the gate area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Diffusion area
+     - Metal ratio
+     - Cut ratio
+   * - 0 to 0.159 um2
+     - 200
+     - 20
+   * - 0.16 um2
+     - 3,200
+     - 80
+   * - 100 um2
+     - 2,000,000
+     - 50,000
+
+Release-1's inputs carry no diffusion, so each input net is held to 200. The
+pin with the least room is ``west_height[3]``, whose net meets one small delay
+cell and leaves 9.61 um2 of top metal, about 48 um of a 0.2 um Metal3 wire. A
+top wire across the channel from the west neighbour is far longer and needs a
+diode on the net. One ``sg13g2_antennanp`` cell (2.0 um2 of diffusion) raises
+the metal ratio to 40,000, and ``west_height[3]`` then has 4,355.77 um2 of
+room (release-1's views with a 2.0 um2 diode area added on each input).
 OpenROAD's ``check_antennas`` does not read a macro's partial areas, so the
 acceptance check sums each net itself.
 
@@ -317,23 +344,35 @@ once to route and once for each mode at each corner, with its work files in
 ``build/handoff.work/``.
 
 1. Write a netlist of the top with one port for each block pin and place the
-   block R0 in a die 19.2 um wider on each side and 18.9 um taller at the top
-   and bottom.
+   block R0 in a die that reaches 480 um beyond its west edge, 19.2 um beyond
+   its east edge and 18.9 um above and below it.
 2. Check that each block pin lies on the edge that ``pin_order.txt`` names,
    and put a top pin of the same layer and size facing it on the die's edge.
+   The west top pins are 480 um from their block pins, as far as the west
+   neighbour's outputs across the channel, and the others 18.9 or 19.2 um.
 3. Join the block's TopMetal1 supply pins from TopMetal2 stripes with
    ``pdngen``, and check that each pin has a via.
 4. Route all signal nets on Metal2 to Metal5, globally and in detail, and
    fail on a marker or an unrouted net. Sum each net into a block input from
-   the abstract's partial areas and the top's wire, and fail on a ratio over
-   the kit's limit.
+   the abstract's partial areas and the top's wire, and fail when it breaks
+   the kit's rule at its pin's diffusion area. The rule is read from the
+   tech LEF, and a statement that the check does not know, or a ratio
+   without its diffusion form, fails the check.
 5. Extract the top's wires and, in each mode at each corner, read the view,
    its ``.top.sdc`` and the wires. Fail when a port with a budget reaches no
    check, on an unconstrained endpoint, or on negative slack.
 
-On release-1's views the check passes. Its top
-wires leave the largest cumulative antenna ratio at 147.6 against the kit's
-200.
+On release-1's views the check fails by the antenna rule, and every other
+item passes. All 31 west input nets break ``ANTENNACUMAREARATIO``, and the
+line names the worst.
+
+.. code-block:: text
+
+   FAIL accept antennas: 31 of 50 nets into block inputs break the kit's rule, first west_height[3]: 108.28 um2 of metal on 0.1092 um2 of gate, over ANTENNACUMAREARATIO 200 at 0.00 um2 of diffusion (21.84 um2)
+
+On release-1's views with a 2.0 um2 diode area added on each input the check
+passes. The nearest net is ``west_height[3]``, with a metal ratio of 991.6
+against 40,000 (2.5%). The slack is the same on both sets of views.
 
 .. list-table::
    :header-rows: 1
@@ -358,6 +397,13 @@ wires leave the largest cumulative antenna ratio at 147.6 against the kit's
      - fast
      - +22.036 ns
      - +0.185 ns
+
+The ``.top.sdc`` budgets stand for arrival at the block pins, and the check
+applies them at the top pins, so the delay of the west wires counts against
+the block's own slack. Each wire loads the ``sg13g2_buf_4`` that drives the
+port with about 44 fF and adds about 0.05 ns at the slow corner. The worst
+west input in ``func`` at the slow corner keeps +3.766 ns of setup slack,
+against +3.813 ns with its top pin 19.2 um from the block.
 
 Estimates
 ---------

@@ -242,7 +242,7 @@ The project's own scripts cover what the command does not measure:
 | `scripts/check_floorplan.tcl` | placed design against the floorplan and scan targets, in CI |
 | `scripts/handoff_check.py` | hand-off views present, their pins, directions and outline alike, antenna values on the abstract's pins, Liberty corners distinct and supplies as pg pins, both modes' clocks, the SHA-256 sums |
 | `scripts/handoff_read.tcl` | the abstract and the four Liberty views read back into OpenROAD without a warning |
-| `scripts/handoff_accept.tcl` | a top built from the views alone: the block placed as a macro, its supplies joined from TopMetal2, every signal routed on Metal2 to Metal5 without a marker, antenna ratios with the abstract's partial areas, timing in both modes at both corners |
+| `scripts/handoff_accept.tcl` | a top built from the views alone: the block placed as a macro with its west inputs driven from 480 um away, its supplies joined from TopMetal2, every signal routed on Metal2 to Metal5 without a marker, each input net judged by the kit's antenna rule with the abstract's partial and diffusion areas, timing in both modes at both corners |
 
 Each has bad inputs in `tests/cases/` that it must refuse. The scan outputs
 carry unknown scan data after a reset, since the chains end on datapath
