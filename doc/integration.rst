@@ -405,6 +405,47 @@ port with about 44 fF and adds about 0.05 ns at the slow corner. The worst
 west input in ``func`` at the slow corner keeps +3.766 ns of setup slack,
 against +3.813 ns with its top pin 19.2 um from the block.
 
+Metal density
+-------------
+
+The block carries no metal fill. ``scripts/layer_density.py`` measures its
+drawn density on each metal layer from the GDS, counting drawing and filler
+shapes less slits as the kit's density deck does
+(``rule_decks/density.drc`` of the installed KLayout DRC deck). It takes the
+density over the die of 2,231.52 x 1,406.16 um and in the deck's windows of
+800 x 800 um, placed at a 400 um step from the lower left corner with a last
+row and column on the top and right edges, 15 windows in all. The rule
+values are read from the deck's ``sg13g2_tech_default.json``. The script fails
+on a missing file, an unknown layer name, a layer that carries no shapes, and
+on TopMetal2 if it carries any. On release-1's GDS:
+
+=========  ==========  ======  ====================  =====================  =========================  ===============
+Layer      Area (um2)  Die     15 windows of 800 um  Global rule            Window rule                Windows outside
+=========  ==========  ======  ====================  =====================  =========================  ===============
+Metal1     776,075     24.73%  23.76% to 26.62%      M1.j/M1.k 35 to 60%    M1Fil.h/M1Fil.k 25 to 75%  7
+Metal2     483,022     15.39%  10.22% to 17.45%      M2.j/M2.k 35 to 60%    M2Fil.h/M2Fil.k 25 to 75%  15
+Metal3     665,533     21.21%  14.31% to 25.34%      M3.j/M3.k 35 to 60%    M3Fil.h/M3Fil.k 25 to 75%  13
+Metal4     369,069     11.76%  2.43% to 15.87%       M4.j/M4.k 35 to 60%    M4Fil.h/M4Fil.k 25 to 75%  15
+Metal5     212,016     6.76%   1.78% to 13.56%       M5.j/M5.k 35 to 60%    M5Fil.h/M5Fil.k 25 to 75%  15
+TopMetal1  179,650     5.73%   5.69% to 6.05%        TM1.c/TM1.d 25 to 70%  none                       -
+TopMetal2  0           0.00%   0.00% to 0.00%        TM2.c/TM2.d 25 to 70%  none                       -
+=========  ==========  ======  ====================  =====================  =========================  ===============
+
+The global rules (M1.j to M5.k, TM1.c to TM2.d) apply to the chip and the
+window rules (M1Fil.h to M5Fil.k) to every 800 um window of it. The block
+stays under every maximum. It leaves each layer below the global minimum
+over its own area, from 24.73% on Metal1 to none on TopMetal2, which the
+block does not draw. Its windows reach the window minimum of 25% only on
+Metal1 and Metal3. The sparsest, with 2.43% of Metal4 and 1.78% of Metal5,
+lie across the middle of the block's west half (y = 400 to 1,200 um).
+
+The top fills. Because an 800 um window fits inside the block, fill outside
+the block's outline cannot bring those windows to 25%. The abstract obstructs
+Metal1 to TopMetal1 over the whole block, so fill that keeps out of the
+abstract adds nothing there. How far the top's fill enters the outline, and
+with what spacing to the block's shapes in its GDS, is the top's decision.
+The top's TopMetal2 supply stripes across the block count towards TM2.c.
+
 Estimates
 ---------
 
