@@ -195,6 +195,66 @@ its arcs. The delays count from the clock edge at the block's clock pin. A
 top whose clock reaches that pin later than its registers moves them by
 the difference.
 
+Exceptions
+----------
+
+``flow/views.tcl`` records the clocks, their uncertainty, the case settings,
+the driving cell, the load and the port delays while it reads each mode's
+constraints, and the ``.top.sdc`` files carry those alone. None of the
+block's exceptions reaches them. The block has no multicycle path, and its
+case settings on ``scan_en`` and ``test_mode`` are carried. The exceptions
+below are those of ``constraints/nalanda_cpl.crossings.sdc``, as
+``nalanda_cpl.func.sdc`` and ``nalanda_cpl.shift.sdc`` in the hand-off write
+them out. Each bound is one period of the clock that its paths end on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block exception
+     - ``func``, ``shift``
+     - For the top
+   * - ``set_max_delay -ignore_clock_latency`` from ``ring_clk`` to
+       ``core_clk``
+     - 8.695 ns, 40 ns
+     - The paths lie inside the block, from the ring's registers into the
+       core. The models have no arc between the two clocks, so the
+       top has no such path to time.
+   * - ``set_max_delay -ignore_clock_latency`` from ``core_clk`` to
+       ``ring_clk``
+     - 40 ns, 40 ns
+     - Inside the block, as above.
+   * - ``set_false_path -hold`` from ``ring_clk`` to ``core_clk`` and from
+       ``core_clk`` to ``ring_clk``
+     - both modes
+     - Inside the block, as above. The ``.top.sdc`` files declare the two
+       clocks without a clock group, so a crossing of the top's own between
+       them is timed as synchronous until the top gives it its own
+       exceptions.
+   * - ``set_max_delay -ignore_clock_latency -from core_rst_n``
+     - 8.695 ns, 40 ns
+     - Folded into a setup arc of ``core_rst_n`` against ``core_clk``, of
+       -1.943 ns (``func``, slow), -0.903 ns (``func``, fast), 1.249 ns
+       (``shift``, slow) and 0.271 ns (``shift``, fast). The top times the
+       reset against that arc with the input delay of its ``.top.sdc`` and
+       sets no bound of its own on the block's pin.
+   * - ``set_max_delay -ignore_clock_latency -from ring_rst_n``
+     - 40 ns, 40 ns
+     - Folded into a setup arc of ``ring_rst_n`` against ``ring_clk``, of
+       -0.975 ns, -0.475 ns, 2.375 ns and 0.806 ns in the same order.
+   * - ``set_false_path -hold -from`` ``core_rst_n`` and ``ring_rst_n``
+     - both modes
+     - The views give neither reset a hold arc, so no removal check is made
+       at the block's pins. In ``func`` the release meets a synchronizer. In
+       ``shift`` it reaches every register with a reset through the bypass,
+       unchecked, and the resets are released with the clocks stopped.
+
+The block's derates of 5% early and late and its transition limit of 1.5 ns
+are not carried either. The derates are already in the models' arcs, and a
+top derate applied to every cell scales those arcs once more, so the top
+applies its derates to its own cells. The models state no transition limit
+on the block's pins, so the top holds each input of the block within 1.5 ns
+itself.
+
 Resets
 ------
 
