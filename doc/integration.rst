@@ -285,9 +285,26 @@ frames, until the host's first update through the ring.
 Test
 ----
 
-In ``func`` mode ``scan_en`` and ``test_mode`` are low, and in ``shift`` mode
-both are high. Each set of views holds them at its mode's values, so neither
-pin has an arc. The change between shift and capture is not modelled.
+``scan_en`` and ``test_mode`` are static pins. The top holds them at the
+values of the mode, and each set of views holds them at the same values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - ``func``
+     - ``shift``
+     - Drives
+   * - ``scan_en``
+     - low
+     - high
+     - the scan multiplexer select (``SCE``) of every register and the test
+       enable of the five clock gates
+   * - ``test_mode``
+     - low
+     - high
+     - the bypass multiplexers of both reset synchronizers, and through them
+       the reset of every register that has one
 
 Each register is on one of nine chains, each chain on one clock. ``scan_in[i]``
 feeds chain ``i`` and ``scan_out[i]`` ends it. The order of the registers
@@ -320,6 +337,48 @@ flow names each chain's first and last register.
 
 ``scan_out`` and ``scan_ring_out`` carry unknown data after a reset until the
 first shift.
+
+The block's constraints hold ``scan_en`` and ``test_mode`` by case analysis
+in both modes, so no change of either pin is timed at sign-off. The change between shift and
+capture is not modelled. The top changes the pins while both clocks are
+stopped, and gives the first clock edge at the block's pin no sooner after
+the change than the worst arrival with setup below. The clock's own
+insertion to the registers adds margin.
+
+The reset synchronizers are on the chains, so after a shift they hold scan
+data. If ``test_mode`` fell while a reset was released, that data would
+drive the reset of its domain. To return to ``func``, the top asserts both
+resets, lowers ``test_mode`` and ``scan_en`` while both resets are low, and
+then releases them as described under `Resets`_. Entering ``shift`` needs no
+reset. In ``shift`` each reset reaches its registers through the bypass
+without a removal check (see `Exceptions`_), so the tester also releases the
+resets with the clocks stopped.
+
+``scripts/static_pins.tcl`` measures the latency of the two pins on the final
+database with its extraction. It frees each pin from its case setting,
+launches it at zero from a virtual clock and reports, for each kind of
+register pin and each capturing clock, the latest arrival from the port, the
+latest arrival plus the register's setup or recovery time, and the earliest
+arrival. It also counts the timing groups of each pin in the four Liberty
+views. The script fails on a name that is no input port and on a pin that
+reaches no register. On release-1's final database at the slow corner, with
+the block's derates:
+
+=========  ===============  ========  =========  =============  ==========  ============  =========
+Pin        Register pin     Clock     Endpoints  Worst arrival  With setup  Best arrival  View arcs
+=========  ===============  ========  =========  =============  ==========  ============  =========
+scan_en    SCE              core_clk  5341       4.370 ns       4.900 ns    0.718 ns      0
+scan_en    SCE              ring_clk  269        3.095 ns       3.522 ns    0.915 ns      0
+scan_en    SCE, clock gate  core_clk  5          2.970 ns       3.282 ns    1.918 ns      0
+test_mode  RESET_B          core_clk  1053       3.289 ns       3.586 ns    1.108 ns      0
+test_mode  RESET_B          ring_clk  157        3.492 ns       3.827 ns    1.006 ns      0
+=========  ===============  ========  =========  =============  ==========  ============  =========
+
+``scan_en`` reaches all 5,610 scan registers and the five clock gates, and
+``test_mode`` the 1,210 registers with a reset. The Liberty views carry no arc
+on either pin, so a top's timing of them ends at the block's edge. The
+implementation timed both pins in its flow constraints, at 40% of the core
+period after the mean clock arrival, so that repair saw the shift paths.
 
 Pass-through latency
 --------------------
