@@ -29,7 +29,7 @@ YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
 .PHONY: all synth synth-count floorplan place cts groute route eco final ci-flow ci-checks \
         check-floorplan check-floorplan-bad clean FORCE
 
-all: final
+all: final eco-final
 
 # stages
 synth: $(FLOW_DIR)/1_synth.v
@@ -126,6 +126,94 @@ $(FLOW_DIR)/6_final.gds: $(STAMPS)/final
 	$(RUN) 6_picture $(PYTHON_EXE) flow/layout_png.py $(FLOW_DIR)/6_final.gds \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $(FLOW_DIR)/reports/6_final.layout.png
 
+# release 1.1, an ECO on release 1.0's final database: the ECO works on a copy
+# of the database and its sign-off extraction, and repeats until a pass finds
+# the routes of the one before within every margin. A pass that still changes
+# the database at ECO_MAX_PASSES fails, since its routes would be judged only
+# by the sign-off
+ECO_DIR ?= build/eco
+ECO_MAX_PASSES ?= 4
+# the ECO's routes repeat exactly only at one thread count, so it is pinned
+# apart from NUM_THREADS
+ECO_THREADS := 8
+ECO_RUN := NUM_THREADS=$(ECO_THREADS) FLOW_DIR=$(ECO_DIR) flow/run.sh $(ECO_DIR)
+ECO_OPENROAD := openroad -no_init -exit -threads $(ECO_THREADS)
+ECO_STAMPS := $(ECO_DIR)/stamps
+
+.PHONY: eco-final eco-check eco-check-bad eco-own-checks
+
+eco-final: $(ECO_DIR)/6_final.gds
+
+# an interrupted ECO keeps its last routed database for inspection
+.PRECIOUS: $(ECO_DIR)/5_eco.odb
+
+$(ECO_STAMPS)/repair: FORCE | $(FLOW_DIR)/6_final.gds
+	@$(STAMP) $@ $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.slow.spef $(FLOW_DIR)/6_final.fast.spef eco/repair.tcl \
+	  flow/extract.tcl flow/$(DESIGN)/eco_extract.tcl flow/$(DESIGN)/eco_guides.tcl flow/$(DESIGN)/eco_route.tcl $(SETUP) $(SDC) \
+	  -- "$(OPENROAD_VERSION)" "$(ECO_MAX_PASSES)" "$(ECO_RIP_ROUNDS)"
+
+$(ECO_DIR)/5_eco.odb: $(ECO_STAMPS)/repair
+	mkdir -p $(ECO_DIR)/start
+	cp $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.slow.spef $(FLOW_DIR)/6_final.fast.spef $(ECO_DIR)/start/
+	rm -f $(ECO_DIR)/5_eco.odb $(ECO_DIR)/reports/5_eco.drc.rpt
+	judged=0; \
+	for pass in $$(seq 1 $(ECO_MAX_PASSES)); do \
+	  export ECO_PASS=$$pass ECO_START=$(ECO_DIR)/start; \
+	  if [ $$pass -gt 1 ]; then $(ECO_RUN) 5_eco_extract_$$pass $(ECO_OPENROAD) flow/$(DESIGN)/eco_extract.tcl || exit 1; fi; \
+	  $(ECO_RUN) 5_eco_repair_$$pass $(ECO_OPENROAD) eco/repair.tcl || exit 1; \
+	  if [ "$$(cat $(ECO_DIR)/5_eco_repaired.changed)" = 0 ]; then judged=1; break; fi; \
+	  $(ECO_RUN) 5_eco_guides_$$pass $(ECO_OPENROAD) flow/$(DESIGN)/eco_guides.tcl || exit 1; \
+	  $(ECO_RUN) 5_eco_route_$$pass $(ECO_OPENROAD) flow/$(DESIGN)/eco_route.tcl || exit 1; \
+	  for round in $$(seq 1 $(ECO_RIP_ROUNDS)); do \
+	    read markers antennas unrouted < $(ECO_DIR)/5_eco.state; \
+	    [ "$$markers" -gt 0 ] || [ "$$antennas" -gt 0 ] || [ "$$unrouted" -gt 0 ] || break; \
+	    ECO_RIP=$$round $(ECO_RUN) 5_eco_rip_$$pass.$$round $(ECO_OPENROAD) flow/$(DESIGN)/eco_guides.tcl || exit 1; \
+	    $(ECO_RUN) 5_eco_route_$$pass.$$round $(ECO_OPENROAD) flow/$(DESIGN)/eco_route.tcl || exit 1; \
+	  done; \
+	  read markers antennas unrouted < $(ECO_DIR)/5_eco.state; \
+	  [ "$$markers" -eq 0 ] && [ "$$antennas" -eq 0 ] && [ "$$unrouted" -eq 0 ] || \
+	    { echo "ECO pass $$pass: $$markers markers, $$antennas antenna nets, $$unrouted unrouted nets after the rounds"; exit 1; }; \
+	done; \
+	[ $$judged -eq 1 ] || { echo "ECO: pass $(ECO_MAX_PASSES) still changed the database"; rm -f $(ECO_DIR)/5_eco.odb; exit 1; }
+
+# the GDS and the parasitics carry no write time, so a repeat gives the same files
+$(ECO_STAMPS)/final: FORCE | $(ECO_DIR)/5_eco.odb
+	@$(STAMP) $@ $(ECO_DIR)/5_eco.odb flow/final.tcl flow/extract.tcl flow/gds.py flow/layout_png.py eco/fixed_dates.py \
+	  $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)"
+
+$(ECO_DIR)/6_final.gds: $(ECO_STAMPS)/final
+	FLOW_FINAL_INPUT=5_eco $(ECO_RUN) 6_final $(ECO_OPENROAD) flow/final.tcl
+	$(ECO_RUN) 6_gds $(PYTHON_EXE) flow/gds.py $(ECO_DIR)
+	python3 eco/fixed_dates.py $(ECO_DIR)/6_final.gds $(ECO_DIR)/6_final.spef $(ECO_DIR)/6_final.slow.spef $(ECO_DIR)/6_final.fast.spef
+	$(ECO_RUN) 6_picture $(PYTHON_EXE) flow/layout_png.py $(ECO_DIR)/6_final.gds \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $(ECO_DIR)/reports/6_final.layout.png
+
+# the ECO's targets on its final database, and on release 1.0's, which must fail
+ECO_CHECK = ECO_CHECK_DIR=$(1) NUM_THREADS=$(PORT_THREADS) FLOW_DIR=build/eco_check $(PORT_OPENROAD) scripts/eco_check.tcl
+
+eco-check: $(ECO_DIR)/6_final.gds
+	mkdir -p build/eco_check
+	$(call ECO_CHECK,$(ECO_DIR)) > build/eco_check/eco_check.log 2>&1 || { grep -E '^(PASS|FAIL) ' build/eco_check/eco_check.log; tail -5 build/eco_check/eco_check.log; exit 1; }
+	grep -E '^(PASS|FAIL) ' build/eco_check/eco_check.log
+
+eco-check-bad: $(FLOW_DIR)/6_final.gds
+	mkdir -p build/eco_check
+	if $(call ECO_CHECK,$(FLOW_DIR)) > build/eco_check/eco_check_release1.log 2>&1; then \
+	  echo "eco_check passed release 1.0's database, which must fail"; exit 1; fi
+	for expected in "FAIL diodes" "FAIL slew"; do \
+	  grep -q "^$$expected" build/eco_check/eco_check_release1.log || \
+	    { echo "eco_check failed release 1.0's database without '$$expected'"; exit 1; }; \
+	  echo "eco_check fails release 1.0's database as expected: $$(grep -m1 "^$$expected" build/eco_check/eco_check_release1.log)"; \
+	done
+
+# the project's own checks on the ECO's database; the scan chains are release 1.0's
+ECO_OWN = GATE_NETLIST=$(ECO_DIR)/6_final.v GATE_STITCHED="--flow-report $(FLOW_DIR)/reports/scan_chains.txt" \
+  GATE_DIR=build/eco_checks/scan_check PORT_DATABASE=$(ECO_DIR)/6_final.odb PORT_SPEF=$(ECO_DIR)/6_final.spef \
+  PORT_NETLIST=$(ECO_DIR)/6_final.v PORT_DIR=build/eco_checks/port_targets POWER_DIR=build/eco_checks/power_gating
+
+eco-own-checks: $(ECO_DIR)/6_final.gds
+	$(MAKE) --no-print-directory -k $(ECO_OWN) own-checks eco-check eco-check-bad
+
 # checks
 ci-flow: $(FLOW_DIR)/3_place.odb
 	$(MAKE) --no-print-directory ci-checks check-floorplan check-floorplan-bad
@@ -166,17 +254,30 @@ OWN_CHECKS := scan-shift scan-shift-bad four-state four-state-bad port-targets p
 own-checks: $(OWN_CHECKS)
 
 # every check runs, whatever an earlier one gave, and any failure fails the
-# target. RELEASE=1 applies the release bars, under which nothing may be open
-# and the figures are compared with runs/signoff.csv. The command refuses to
-# record in a release run, so the two are refused here before the flow starts
+# target. Release 1.0's sign-off and own checks run while the ECO builds
+# release 1.1, whose sign-off and own checks follow. RELEASE=1 applies the
+# release bars, under which nothing may be open and the figures are compared
+# with runs/signoff.csv. The command refuses to record in a release run, so
+# the two are refused here before the flow starts
 ifeq ($(filter 1,$(RECORD))$(filter 1,$(RELEASE)),11)
 $(error RECORD=1 and RELEASE=1 exclude each other: a release run compares its figures with runs/signoff.csv, which a run of its own records)
 endif
+SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(NUM_THREADS) --out build/signoff/$(1) \
+  $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
+
 signoff: final
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out build/signoff/$(DESIGN) \
-	  $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release) || status=1; \
+	mkdir -p build/logs; \
+	$(MAKE) --no-print-directory eco-final > build/logs/eco_final.log 2>&1 & eco=$$!; \
+	$(call SIGNOFF_RUN,$(DESIGN)) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	if wait $$eco; then \
+	  cat build/logs/eco_final.log; \
+	  $(call SIGNOFF_RUN,$(DESIGN)_eco) || status=1; \
+	  $(MAKE) --no-print-directory -k eco-own-checks || status=1; \
+	else \
+	  tail -40 build/logs/eco_final.log; echo "the ECO failed, see build/logs/eco_final.log"; status=1; \
+	fi; \
 	exit $$status
 
 # hand-off views of the final database: GDS, abstract LEF, Liberty at the slow
@@ -187,32 +288,38 @@ signoff: final
 # repeats side by side did not, and the cause was not found), and the check
 # refuses such a view
 HANDOFF_DIR ?= build/handoff
+VIEWS_DIR ?= $(ECO_DIR)
+VIEW_RUN = FLOW_DIR=$(VIEWS_DIR) flow/run.sh $(VIEWS_DIR)
+# release 1.1's inputs carry a diode of 2.0 um2 each
 HANDOFF_CHECK = python3 scripts/handoff_check.py --top $(DESIGN) --pin-order flow/$(DESIGN)/pin_order.txt \
-  --def $(FLOW_DIR)/6_final.def
+  --def $(VIEWS_DIR)/6_final.def $(if $(filter $(ECO_DIR),$(VIEWS_DIR)),--input-diffusion 2.0)
 
-.PHONY: handoff handoff-views handoff-check handoff-accept handoff-bad
+.PHONY: handoff handoff-views handoff-check handoff-accept handoff-bad handoff-release1 handoff-refused
 
+# release 1.1's views, checked and accepted, then release 1.0's, which the
+# acceptance must refuse
 handoff: handoff-views
 	$(MAKE) --no-print-directory handoff-check handoff-bad
+	$(MAKE) --no-print-directory handoff-release1
 
 # the Liberty sessions run one after another, never side by side
-handoff-views: $(FLOW_DIR)/6_final.gds
+handoff-views: $(VIEWS_DIR)/6_final.gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	VIEW=lef VIEW_OUT=$(HANDOFF_DIR) $(RUN) 7_view_lef $(OPENROAD) flow/views.tcl
-	python3 flow/lef_antenna.py $(FLOW_DIR)/reports/handoff_abstract.lef $(FLOW_DIR)/reports/handoff_ports.txt \
+	VIEW=lef VIEW_OUT=$(HANDOFF_DIR) $(VIEW_RUN) 7_view_lef $(OPENROAD) flow/views.tcl
+	python3 flow/lef_antenna.py $(VIEWS_DIR)/reports/handoff_abstract.lef $(VIEWS_DIR)/reports/handoff_ports.txt \
 	  $(HANDOFF_DIR)/$(DESIGN).lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 	for mode in func shift; do for corner in slow fast; do \
 	  VIEW=lib VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_OUT=$(HANDOFF_DIR) \
-	    $(RUN) 7_view_lib_$${mode}_$$corner $(OPENROAD) flow/views.tcl || exit 1; \
+	    $(VIEW_RUN) 7_view_lib_$${mode}_$$corner $(OPENROAD) flow/views.tcl || exit 1; \
 	done; done
 	for mode in func shift; do \
-	  VIEW=sdc VIEW_MODE=$$mode VIEW_OUT=$(HANDOFF_DIR) $(RUN) 7_view_sdc_$$mode $(OPENROAD) flow/views.tcl || exit 1; \
+	  VIEW=sdc VIEW_MODE=$$mode VIEW_OUT=$(HANDOFF_DIR) $(VIEW_RUN) 7_view_sdc_$$mode $(OPENROAD) flow/views.tcl || exit 1; \
 	done
-	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
-	for corner in slow fast; do cp $(FLOW_DIR)/6_final.$$corner.spef $(HANDOFF_DIR)/$(DESIGN).$$corner.spef; done
+	cp $(VIEWS_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(VIEWS_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
+	for corner in slow fast; do cp $(VIEWS_DIR)/6_final.$$corner.spef $(HANDOFF_DIR)/$(DESIGN).$$corner.spef; done
 	cp flow/$(DESIGN)/pin_order.txt $(HANDOFF_DIR)/pin_order.txt
 	$(call handoff_sums,$(HANDOFF_DIR))
 
@@ -262,6 +369,28 @@ handoff-bad:
 	  echo "handoff checks fail $$bad as expected: $$expected"; \
 	done; \
 	rm -rf $(HANDOFF_DIR).bad $(HANDOFF_DIR).bad.work
+
+# release 1.0's views from its final database: they must pass the check
+# against one another and the read-back, and the acceptance must refuse them
+# by the antenna rule, since their inputs have no diodes for the top's long
+# wires
+RELEASE1_HANDOFF ?= build/handoff-1.0
+
+handoff-release1:
+	$(MAKE) --no-print-directory handoff-views handoff-refused VIEWS_DIR=$(FLOW_DIR) HANDOFF_DIR=$(RELEASE1_HANDOFF)
+
+handoff-refused:
+	mkdir -p $(VIEWS_DIR)/reports
+	{ status=0; $(HANDOFF_CHECK) $(HANDOFF_DIR) || status=1; \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP=$(DESIGN) openroad -no_init -exit scripts/handoff_read.tcl 2>&1 | grep -E '^(PASS|FAIL) ' || status=1; \
+	  [ $$status -eq 0 ]; } | tee $(VIEWS_DIR)/reports/handoff_refused_check.txt
+	if { $(call handoff_accept,$(HANDOFF_DIR)); } > $(VIEWS_DIR)/reports/handoff_refused_accept.txt 2>&1; then \
+	  echo "the acceptance passed $(HANDOFF_DIR), which it must refuse"; exit 1; fi
+	grep -E '^FAIL accept antennas: .* over ANTENNACUMAREARATIO' $(VIEWS_DIR)/reports/handoff_refused_accept.txt || \
+	  { echo "the acceptance refused $(HANDOFF_DIR) without the antenna rule"; cat $(VIEWS_DIR)/reports/handoff_refused_accept.txt; exit 1; }
+	! grep -E '^FAIL' $(VIEWS_DIR)/reports/handoff_refused_accept.txt | grep -v '^FAIL accept antennas: ' || \
+	  { echo "the acceptance refused $(HANDOFF_DIR) on more than the antenna rule"; exit 1; }
+	echo "the acceptance refuses $(HANDOFF_DIR) as expected"
 
 # verification and continuous integration
 .PHONY: ci model-test bench early

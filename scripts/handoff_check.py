@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Checks the hand-off views against each other and against the pin order.
 
-usage: handoff_check.py DIR --top NAME --pin-order FILE --def FILE
+usage: handoff_check.py DIR --top NAME --pin-order FILE --def FILE [--input-diffusion UM2]
 
 Prints one PASS or FAIL line for each item and exits 1 on any failure.
 """
@@ -296,6 +296,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--input-diffusion", type=float,
+                        help="the diffusion area that every input's net must carry, in um2")
     args = parser.parse_args()
     top = args.top
     views = {
@@ -351,6 +353,14 @@ def main():
     report(not bare, "lef antenna", "every input has a gate area, every output a diffusion area, "
            "every pin a partial metal area on its own layer" if not bare else
            f"{len(bare)} pins without, first {bare[:5]}")
+
+    # the diode on each input
+    if args.input_diffusion is not None:
+        inputs = sorted(name for name in signal_pins if lef_pins[name][0] == "input")
+        short = [name for name in inputs if lef_pins[name][3] < args.input_diffusion]
+        report(bool(inputs) and not short, "lef diodes",
+               f"each of {len(inputs)} inputs has at least {args.input_diffusion} um2 of diffusion" if not short else
+               f"{len(short)} of {len(inputs)} inputs under {args.input_diffusion} um2 of diffusion, first {short[:5]}")
 
     tops, outline = gds_outline(paths["gds"], top)
     report(tops == [top] and all(abs(a - b) < 0.001 for a, b in zip(outline, die)), "gds outline",
