@@ -130,7 +130,11 @@ $(FLOW_DIR)/6_final.gds: $(STAMPS)/final
 # of the database and its sign-off extraction, and repeats until a pass finds
 # the routes of the one before within every margin. A pass that still changes
 # the database at ECO_MAX_PASSES fails, since its routes would be judged only
-# by the sign-off
+# by the sign-off. Its rounds route again only what the router's markers name
+# outside the clock nets that the ECO left alone (eco/held_markers.py): in
+# every session the router marks 83 spacings of those nets to the rails by
+# their non-default rule, which the sign-off's check of the LEF's rules does
+# not see, and routing them again moved lane 3's clock by 30 ps
 ECO_DIR ?= build/eco
 ECO_MAX_PASSES ?= 4
 # the ECO's routes repeat exactly only at one thread count, so it is pinned
@@ -148,7 +152,7 @@ eco-final: $(ECO_DIR)/6_final.gds
 .PRECIOUS: $(ECO_DIR)/5_eco.odb
 
 $(ECO_STAMPS)/repair: FORCE | $(FLOW_DIR)/6_final.gds
-	@$(STAMP) $@ $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.slow.spef $(FLOW_DIR)/6_final.fast.spef eco/repair.tcl \
+	@$(STAMP) $@ $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.slow.spef $(FLOW_DIR)/6_final.fast.spef eco/repair.tcl eco/held_markers.py \
 	  flow/extract.tcl flow/$(DESIGN)/eco_extract.tcl flow/$(DESIGN)/eco_guides.tcl flow/$(DESIGN)/eco_route.tcl $(SETUP) $(SDC) \
 	  -- "$(OPENROAD_VERSION)" "$(ECO_MAX_PASSES)" "$(ECO_RIP_ROUNDS)"
 
@@ -164,11 +168,13 @@ $(ECO_DIR)/5_eco.odb: $(ECO_STAMPS)/repair
 	  if [ "$$(cat $(ECO_DIR)/5_eco_repaired.changed)" = 0 ]; then judged=1; break; fi; \
 	  $(ECO_RUN) 5_eco_guides_$$pass $(ECO_OPENROAD) flow/$(DESIGN)/eco_guides.tcl || exit 1; \
 	  $(ECO_RUN) 5_eco_route_$$pass $(ECO_OPENROAD) flow/$(DESIGN)/eco_route.tcl || exit 1; \
+	  python3 eco/held_markers.py $(ECO_DIR) || exit 1; \
 	  for round in $$(seq 1 $(ECO_RIP_ROUNDS)); do \
 	    read markers antennas unrouted < $(ECO_DIR)/5_eco.state; \
 	    [ "$$markers" -gt 0 ] || [ "$$antennas" -gt 0 ] || [ "$$unrouted" -gt 0 ] || break; \
 	    ECO_RIP=$$round $(ECO_RUN) 5_eco_rip_$$pass.$$round $(ECO_OPENROAD) flow/$(DESIGN)/eco_guides.tcl || exit 1; \
 	    $(ECO_RUN) 5_eco_route_$$pass.$$round $(ECO_OPENROAD) flow/$(DESIGN)/eco_route.tcl || exit 1; \
+	    python3 eco/held_markers.py $(ECO_DIR) || exit 1; \
 	  done; \
 	  read markers antennas unrouted < $(ECO_DIR)/5_eco.state; \
 	  [ "$$markers" -eq 0 ] && [ "$$antennas" -eq 0 ] && [ "$$unrouted" -eq 0 ] || \
@@ -200,7 +206,7 @@ eco-check-bad: $(FLOW_DIR)/6_final.gds
 	mkdir -p build/eco_check
 	if $(call ECO_CHECK,$(FLOW_DIR)) > build/eco_check/eco_check_release1.log 2>&1; then \
 	  echo "eco_check passed release 1.0's database, which must fail"; exit 1; fi
-	for expected in "FAIL diodes" "FAIL slew"; do \
+	for expected in "FAIL diodes" "FAIL max_slew"; do \
 	  grep -q "^$$expected" build/eco_check/eco_check_release1.log || \
 	    { echo "eco_check failed release 1.0's database without '$$expected'"; exit 1; }; \
 	  echo "eco_check fails release 1.0's database as expected: $$(grep -m1 "^$$expected" build/eco_check/eco_check_release1.log)"; \
@@ -294,13 +300,20 @@ VIEW_RUN = FLOW_DIR=$(VIEWS_DIR) flow/run.sh $(VIEWS_DIR)
 HANDOFF_CHECK = python3 scripts/handoff_check.py --top $(DESIGN) --pin-order flow/$(DESIGN)/pin_order.txt \
   --def $(VIEWS_DIR)/6_final.def $(if $(filter $(ECO_DIR),$(VIEWS_DIR)),--input-diffusion 2.0)
 
-.PHONY: handoff handoff-views handoff-check handoff-accept handoff-bad handoff-release1 handoff-refused
+.PHONY: handoff handoff-views handoff-check handoff-accept handoff-bad handoff-release1 handoff-refused integration-figures
 
 # release 1.1's views, checked and accepted, then release 1.0's, which the
 # acceptance must refuse
 handoff: handoff-views
-	$(MAKE) --no-print-directory handoff-check handoff-bad
+	$(MAKE) --no-print-directory handoff-check handoff-bad integration-figures
 	$(MAKE) --no-print-directory handoff-release1
+
+# the metal density and the static pins' latency that the integration notes give
+integration-figures:
+	$(PYTHON_EXE) scripts/layer_density.py $(VIEWS_DIR)/6_final.gds | tee $(VIEWS_DIR)/reports/layer_density.txt
+	FLOW_DIR=$(VIEWS_DIR) STATIC_VIEWS=$(HANDOFF_DIR) NUM_THREADS=$(PORT_THREADS) $(PORT_OPENROAD) scripts/static_pins.tcl \
+	  > $(VIEWS_DIR)/reports/static_pins.log 2>&1 || { tail -5 $(VIEWS_DIR)/reports/static_pins.log; exit 1; }
+	grep -v -E '^\[|^OpenROAD|^Features|^This program|^Components' $(VIEWS_DIR)/reports/static_pins.log | tee $(VIEWS_DIR)/reports/static_pins.txt
 
 # the Liberty sessions run one after another, never side by side
 handoff-views: $(VIEWS_DIR)/6_final.gds

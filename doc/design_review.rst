@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. A second set of cases (R-1 to R-6) came from a later reading of the
-plan and the requirements. Each row gives the failing case, its severity, the
+plan and the requirements. Cases E-1 to E-3 cover release 1.1, the ECO on
+release 1.0's final database, since it changes the layout that the top
+receives. Each row gives the failing case, its severity, the
 fix in the specification and the test or run that covers it. Bench runs are
 named as in ``design.json`` and run by ``signoff run signoff/nalanda_cpl.toml
 --only bench``. Case files are in ``tests/cases/``. Every listed run passed on
@@ -142,3 +144,38 @@ the RTL at LANES 4 in release-1's bench check (16 of 16 items).
      - ``update_refused`` is captured by the same update; the host repeats it.
      - ``update_refused`` case and the bench's update timings after a core
        reset in run ``test=config``
+   * - E-1
+     - The west neighbour's wires cross a channel of several hundred um into
+       the west inputs. On release 1.0's abstract a 480 um top wire into
+       ``west_height[3]`` carries 108.28 um2 of metal against the 21.84 um2
+       that the kit's ratio of 200 allows on its gate, and 31 of the 50 input
+       nets break the rule.
+     - serious
+     - Release 1.1 puts an ``sg13g2_antennanp`` (2.0 um2 of diffusion) on
+       every input net beside its pin, and the abstract carries that area.
+     - ``make handoff``: the acceptance check with 480 um west wires passes
+       on release 1.1's views and refuses release 1.0's by the antenna rule;
+       ``handoff_check.py`` item ``lef diodes``; ``eco_check.tcl`` item
+       ``diodes``; bad case ``lef_input_no_diffusion``
+   * - E-2
+     - A diode on ``core_clk`` or ``ring_clk`` loads the clock input and
+       reroutes its net, which moves the clock insertion that the port
+       budgets and the top constraints count from.
+     - moderate
+     - The views and the ``.top.sdc`` files are written from release 1.1's
+       database, and the integration notes give the change.
+     - sign-off ``clocks`` and ``slack`` checks of
+       ``signoff/nalanda_cpl_eco.toml``; the acceptance's timing in both
+       modes at both corners on release 1.1's views
+   * - E-3
+     - An ECO pass's reroute can move slew and hold on nets it did not
+       change (release-1's last pass rerouted a scan net from 149 to 226 fF
+       with no pass after it), so the last routes would be judged first by
+       the sign-off.
+     - serious
+     - The ECO repeats passes until one finds the previous pass's extracted
+       routes within every repair margin, and fails when the fourth pass still
+       changes the database.
+     - the ECO's last pass in the run record; ``eco_check.tcl`` items
+       ``max_slew`` and ``max_capacitance``; goals ``setup_slack_ns`` and
+       ``hold_slack_ns`` of ``signoff/nalanda_cpl_eco.toml``

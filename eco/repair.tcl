@@ -176,6 +176,16 @@ if {$changed} {
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
+
+  # the nets routed again, and the clock nets, for eco/held_markers.py
+  set stream [open $flow_dir/5_eco.changed_nets [expr {$pass == 1 ? "w" : "a"}]]
+  puts $stream [join [dict keys $nets] \n]
+  close $stream
+  set stream [open $flow_dir/5_eco.clock_nets w]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} { puts $stream [$net getName] }
+  }
+  close $stream
   utl::info FLW 122 "pass $pass: $diodes diodes, $buffers slew buffers, $hold_cells delay cells; [dict size $nets] nets routed again."
 } else {
   utl::info FLW 123 "pass $pass: the routes keep every margin, nothing changed."

@@ -45,13 +45,39 @@ if {[llength $bare]} {
   verdict [expr {$inputs > 0}] "diodes" [format "%d inputs, each with a diode, the farthest %.1f um from its pin" $inputs $farthest]
 }
 
-# slew and capacitance within the repair margins
-set slew_room [expr {100 * [sta::max_slew_check_slack_limit]}]
-set cap_room [expr {100 * [sta::max_capacitance_check_slack_limit]}]
-verdict [expr {$slew_room >= $repair_slew_margin}] "slew" [format "%.1f%% of the limit free at worst (at least %d%%)" \
-  $slew_room $repair_slew_margin]
-verdict [expr {$cap_room >= $repair_cap_margin}] "capacitance" [format "%.1f%% of the limit free at worst (at least %d%%)" \
-  $cap_room $repair_cap_margin]
-report_check_types -max_slew -max_capacitance -verbose
+# slew and capacitance within the repair margins, pin by pin at each corner.
+# The timer lists the pins with the least slack, and the list must reach the
+# slack that the margin gives at the highest limit in it
+set check_list_length 2000
+foreach {check margin digits} [list max_slew $repair_slew_margin 4 max_capacitance $repair_cap_margin 5] {
+  set inside {}
+  set least ""
+  set listed 0
+  foreach scene {slow fast} {
+    utl::redirectStringBegin
+    report_check_types -$check -max_count $check_list_length -scenes $scene -digits $digits -no_line_splits
+    set listing [utl::redirectStringEnd]
+    set highest 0.0
+    set last_slack 0.0
+    set count 0
+    foreach line [split $listing \n] {
+      if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)} $line -> name limit value slack]} continue
+      incr count
+      set highest [expr {max($highest, $limit)}]
+      set last_slack $slack
+      set room [expr {100 * $slack / $limit}]
+      if {$least eq "" || $room < [lindex $least 0]} { set least [list $room $name $value $limit $scene] }
+      if {$room < $margin} { lappend inside $name }
+    }
+    if {!$count || ($count == $check_list_length && $last_slack < $margin / 100.0 * $highest)} {
+      verdict 0 $check "the $scene list of $count pins ends at $last_slack of slack, inside the margin"
+    }
+    incr listed $count
+  }
+  lassign $least room name value limit scene
+  verdict [expr {$listed > 0 && ![llength $inside]}] $check [expr {[llength $inside] ? \
+    "[llength $inside] pins inside the $margin% margin, first [lindex $inside 0]" : \
+    [format "%.1f%% of the limit free at worst, %s at %s against %s (%s), at least %d%%" $room $name $value $limit $scene $margin]}]
+}
 
 if {$failed} { exit 1 }
