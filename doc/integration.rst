@@ -7,14 +7,17 @@ latency and reports the lift of every lead tip on its report stream. These
 notes give a top level what it needs to place, connect and time the block from
 its hand-off views alone. The ports and their behaviour are in
 ``interface.rst``, and clocks, modes, resets and the floorplan in
-``specification.rst``. Figures are from run release-1 unless a line says
-otherwise.
+``specification.rst``. The views are release 1.1's, the ECO on release
+1.0's final database that adds a diode on every input. Figures are from its
+views and its sign-off unless a line names release 1.0.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final database to ``build/handoff/``
-and checks them. The Liberty views are written in four OpenROAD sessions, one
+``make handoff`` writes the views of release 1.1's final database to
+``build/handoff/`` and checks them, and then writes release 1.0's to
+``build/handoff-1.0/``, which the acceptance check must refuse by the
+antenna rule. The Liberty views are written in four OpenROAD sessions, one
 after another, and each session holds exactly one corner. With both corners
 loaded, the fast view would take the slow corner's clock-to-output delays and
 hide hold misses at the top.
@@ -125,20 +128,20 @@ the same figures.
      - Mean arrival at the registers
    * - ``core_clk``
      - slow
-     - 1.931 to 3.438 ns
-     - 2.369 ns
+     - 1.928 to 3.433 ns
+     - 2.373 ns
    * - ``core_clk``
      - fast
      - 0.881 to 1.712 ns
-     - 1.086 ns
+     - 1.089 ns
    * - ``ring_clk``
      - slow
-     - 1.181 to 1.390 ns
-     - 1.244 ns
+     - 1.172 to 1.380 ns
+     - 1.235 ns
    * - ``ring_clk``
      - fast
-     - 0.531 to 0.654 ns
-     - 0.573 ns
+     - 0.524 to 0.648 ns
+     - 0.566 ns
 
 The port registers of ``core_clk`` lie within 0.278 ns of the mean at the
 slow corner (sign-off port skew). The sign-off measures its mean arrival of
@@ -361,17 +364,18 @@ register pin and each capturing clock, the latest arrival from the port, the
 latest arrival plus the register's setup or recovery time, and the earliest
 arrival. It also counts the timing groups of each pin in the four Liberty
 views. The script fails on a name that is no input port and on a pin that
-reaches no register. On release-1's final database at the slow corner, with
-the block's derates:
+reaches no register. On release 1.1's final database at the slow corner, with
+the block's derates (``make handoff`` writes the table to
+``reports/static_pins.txt`` of the ECO's folder):
 
 =========  ===============  ========  =========  =============  ==========  ============  =========
 Pin        Register pin     Clock     Endpoints  Worst arrival  With setup  Best arrival  View arcs
 =========  ===============  ========  =========  =============  ==========  ============  =========
-scan_en    SCE              core_clk  5341       4.370 ns       4.900 ns    0.718 ns      0
+scan_en    SCE              core_clk  5341       4.369 ns       4.899 ns    0.718 ns      0
 scan_en    SCE              ring_clk  269        3.095 ns       3.522 ns    0.915 ns      0
-scan_en    SCE, clock gate  core_clk  5          2.970 ns       3.282 ns    1.918 ns      0
-test_mode  RESET_B          core_clk  1053       3.289 ns       3.586 ns    1.108 ns      0
-test_mode  RESET_B          ring_clk  157        3.492 ns       3.827 ns    1.006 ns      0
+scan_en    SCE, clock gate  core_clk  5          2.966 ns       3.276 ns    1.916 ns      0
+test_mode  RESET_B          core_clk  1053       3.289 ns       3.586 ns    1.107 ns      0
+test_mode  RESET_B          ring_clk  157        3.491 ns       3.826 ns    1.005 ns      0
 =========  ===============  ========  =========  =============  ==========  ============  =========
 
 ``scan_en`` reaches all 5,610 scan registers and the five clock gates, and
@@ -417,7 +421,7 @@ vias with their pads, overlaps twice, the pin's shape in full, and each
 value is rounded up. Where the gates of a net are reached by separate parts,
 the part with the largest ratio of area to gate area is scaled to the whole
 gate area. An output's net has no gate in the block and gets the area of all
-its shapes. The block has no diodes added for the hand-off.
+its shapes. The diffusion area of an input is its diode's.
 
 The kit's tech LEF sets the limits for each layer. A net without diffusion
 may carry metal of 200 times its gate area, summed over the routing layers
@@ -443,13 +447,64 @@ ratio times the gate area.
      - 2,000,000
      - 50,000
 
-Release-1's inputs carry no diffusion, so each input net is held to 200. The
-pin with the least room is ``west_height[3]``, whose net meets one small delay
-cell and leaves 9.61 um2 of top metal, about 48 um of a 0.2 um Metal3 wire. A
-top wire across the channel from the west neighbour is far longer and needs a
-diode on the net. One ``sg13g2_antennanp`` cell (2.0 um2 of diffusion) raises
-the metal ratio to 40,000, and ``west_height[3]`` then has 4,355.77 um2 of
-room (release-1's views with a 2.0 um2 diode area added on each input).
+Input diodes
+------------
+
+Each of the 50 inputs has an ``sg13g2_antennanp`` on its net beside its
+pin, with 2.0 um2 of diffusion, so its net is held to the diffusion ratios
+of the table above. Over 0.16 um2 of diffusion the kit's metal ratio rises
+from 200 to 40,308 at the 2.02 um2 that the abstract gives the tightest
+input. A top wire of any length that a top uses meets the rule at every
+input. The input with the least room is ``west_height[5]``, with
+4,388.34 um2 of top metal left, about 21.9 mm of a 0.2 um Metal3 wire. On
+release 1.0's views, without the diodes, each input net was held to 200 and
+``west_height[3]`` left 9.61 um2, about 48 um.
+
+The diode's pin adds 1.12 fF at the slow corner and 1.05 fF at the fast
+one. Each input net was routed again with its diode, so its capacitance in
+the Liberty views changed by more than the diode's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Release 1.0, slow
+     - Release 1.1, slow
+     - Change, slow
+     - Change, fast
+   * - ``core_clk``
+     - 123.6 fF
+     - 105.8 fF
+     - -17.8 fF
+     - -13.9 fF
+   * - ``ring_clk``
+     - 92.7 fF
+     - 78.6 fF
+     - -14.1 fF
+     - -10.9 fF
+   * - ``core_rst_n``, ``ring_rst_n``
+     - 4.4, 4.7 fF
+     - 5.6, 5.5 fF
+     - +1.2, +0.8 fF
+     - +1.0, +0.9 fF
+   * - ``rpt_ready``
+     - 3.4 fF
+     - 4.6 fF
+     - +1.2 fF
+     - +1.1 fF
+   * - the other 45 inputs
+     -
+     -
+     - -38.8 to +3.9 fF, median +2.2 fF
+     - -30.3 to +3.3 fF, median +1.9 fF
+
+The clock inputs lost wire, so their insertion fell. The mean arrival of
+``core_clk`` at the registers is 2.373 ns at the slow corner (2.369 ns in
+release 1.0) and that of ``ring_clk`` 1.235 ns (1.244 ns), and the
+``.top.sdc`` files carry the new means. The budgeted inputs keep their
+budgets, and the acceptance slack on release 1.1's views is under
+`Acceptance`_.
+
 OpenROAD's ``check_antennas`` does not read a macro's partial areas, so the
 acceptance check sums each net itself.
 
@@ -481,7 +536,7 @@ once to route and once for each mode at each corner, with its work files in
    its ``.top.sdc`` and the wires. Fail when a port with a budget reaches no
    check, on an unconstrained endpoint, or on negative slack.
 
-On release-1's views the check fails by the antenna rule, and every other
+On release 1.0's views the check fails by the antenna rule, and every other
 item passes. All 31 west input nets break ``ANTENNACUMAREARATIO``, and the
 line names the worst.
 
@@ -489,9 +544,12 @@ line names the worst.
 
    FAIL accept antennas: 31 of 50 nets into block inputs break the kit's rule, first west_height[3]: 108.28 um2 of metal on 0.1092 um2 of gate, over ANTENNACUMAREARATIO 200 at 0.00 um2 of diffusion (21.84 um2)
 
-On release-1's views with a 2.0 um2 diode area added on each input the check
-passes. The nearest net is ``west_height[3]``, with a metal ratio of 991.6
-against 40,000 (2.5%). The slack is the same on both sets of views.
+On release 1.1's views the check passes. The nearest net is
+``west_height[5]``, with a metal ratio of 1,001.3 against 40,308 (2.5%).
+
+.. code-block:: text
+
+   PASS accept antennas: 50 nets into block inputs within the kit's rule, the nearest west_height[5] at 2.5% of ANTENNACUMDIFFAREARATIO 40308 at 2.02 um2 of diffusion; the largest metal ratio 1001.3 at west_height[5]; the least room for top metal 4388.34 um2 at west_height[5]
 
 .. list-table::
    :header-rows: 1
@@ -502,24 +560,24 @@ against 40,000 (2.5%). The slack is the same on both sets of views.
      - Hold slack
    * - ``func``
      - slow
-     - +1.101 ns
-     - +0.604 ns
+     - +1.082 ns
+     - +0.624 ns
    * - ``func``
      - fast
-     - +2.938 ns
-     - +0.185 ns
+     - +2.932 ns
+     - +0.191 ns
    * - ``shift``
      - slow
-     - +19.072 ns
-     - +0.604 ns
+     - +19.110 ns
+     - +0.624 ns
    * - ``shift``
      - fast
-     - +22.036 ns
-     - +0.185 ns
+     - +22.056 ns
+     - +0.191 ns
 
 The ``.top.sdc`` budgets stand for arrival at the block pins, and the check
 applies them at the top pins, so the delay of the west wires counts against
-the block's own slack. Each wire loads the ``sg13g2_buf_4`` that drives the
+the block's own slack. On release 1.0's views each wire loads the ``sg13g2_buf_4`` that drives the
 port with about 44 fF and adds about 0.05 ns at the slow corner. The worst
 west input in ``func`` at the slow corner keeps +3.766 ns of setup slack,
 against +3.813 ns with its top pin 19.2 um from the block.
@@ -536,16 +594,17 @@ density over the die of 2,231.52 x 1,406.16 um and in the deck's windows of
 row and column on the top and right edges, 15 windows in all. The rule
 values are read from the deck's ``sg13g2_tech_default.json``. The script fails
 on a missing file, an unknown layer name, a layer that carries no shapes, and
-on TopMetal2 if it carries any. On release-1's GDS:
+on TopMetal2 if it carries any. On release 1.1's GDS (``reports/layer_density.txt``
+of the ECO's folder, written by ``make handoff``):
 
 =========  ==========  ======  ====================  =====================  =========================  ===============
 Layer      Area (um2)  Die     15 windows of 800 um  Global rule            Window rule                Windows outside
 =========  ==========  ======  ====================  =====================  =========================  ===============
-Metal1     776,075     24.73%  23.76% to 26.62%      M1.j/M1.k 35 to 60%    M1Fil.h/M1Fil.k 25 to 75%  7
-Metal2     483,022     15.39%  10.22% to 17.45%      M2.j/M2.k 35 to 60%    M2Fil.h/M2Fil.k 25 to 75%  15
-Metal3     665,533     21.21%  14.31% to 25.34%      M3.j/M3.k 35 to 60%    M3Fil.h/M3Fil.k 25 to 75%  13
-Metal4     369,069     11.76%  2.43% to 15.87%       M4.j/M4.k 35 to 60%    M4Fil.h/M4Fil.k 25 to 75%  15
-Metal5     212,016     6.76%   1.78% to 13.56%       M5.j/M5.k 35 to 60%    M5Fil.h/M5Fil.k 25 to 75%  15
+Metal1     776,173     24.74%  23.76% to 26.62%      M1.j/M1.k 35 to 60%    M1Fil.h/M1Fil.k 25 to 75%  7
+Metal2     482,355     15.37%  10.21% to 17.43%      M2.j/M2.k 35 to 60%    M2Fil.h/M2Fil.k 25 to 75%  15
+Metal3     665,591     21.21%  14.31% to 25.34%      M3.j/M3.k 35 to 60%    M3Fil.h/M3Fil.k 25 to 75%  13
+Metal4     369,714     11.78%  2.50% to 15.87%       M4.j/M4.k 35 to 60%    M4Fil.h/M4Fil.k 25 to 75%  15
+Metal5     211,996     6.76%   1.78% to 13.58%       M5.j/M5.k 35 to 60%    M5Fil.h/M5Fil.k 25 to 75%  15
 TopMetal1  179,650     5.73%   5.69% to 6.05%        TM1.c/TM1.d 25 to 70%  none                       -
 TopMetal2  0           0.00%   0.00% to 0.00%        TM2.c/TM2.d 25 to 70%  none                       -
 =========  ==========  ======  ====================  =====================  =========================  ===============
@@ -553,9 +612,9 @@ TopMetal2  0           0.00%   0.00% to 0.00%        TM2.c/TM2.d 25 to 70%  none
 The global rules (M1.j to M5.k, TM1.c to TM2.d) apply to the chip and the
 window rules (M1Fil.h to M5Fil.k) to every 800 um window of it. The block
 stays under every maximum. It leaves each layer below the global minimum
-over its own area, from 24.73% on Metal1 to none on TopMetal2, which the
+over its own area, from 24.74% on Metal1 to none on TopMetal2, which the
 block does not draw. Its windows reach the window minimum of 25% only on
-Metal1 and Metal3. The sparsest, with 2.43% of Metal4 and 1.78% of Metal5,
+Metal1 and Metal3. The sparsest, with 2.50% of Metal4 and 1.78% of Metal5,
 lie across the middle of the block's west half (y = 400 to 1,200 um).
 
 The top fills. Because an 800 um window fits inside the block, fill outside

@@ -22,3 +22,26 @@ nalanda_cpl,setup_slack_ns,0.246164
 nalanda_cpl,synth_cells,56919
 nalanda_cpl,timed_endpoints,26490
 nalanda_cpl,wire_length_um,3.59878e+06
+nalanda_cpl_eco,bench_cycles,120077
+nalanda_cpl_eco,bench_frames_dropped,0
+nalanda_cpl_eco,bench_lanes,4
+nalanda_cpl_eco,bench_passthrough_latency,6
+nalanda_cpl_eco,bench_pixel_rate,2
+nalanda_cpl_eco,bench_search_cycles,3513
+nalanda_cpl_eco,bench_search_passes,16
+nalanda_cpl_eco,bench_search_tips,512
+nalanda_cpl_eco,cell_area_um2,924259
+nalanda_cpl_eco,core_area_um2,3.05937e+06
+nalanda_cpl_eco,die_area_um2,3.13787e+06
+nalanda_cpl_eco,excepted_endpoints,2976
+nalanda_cpl_eco,exceptions,12
+nalanda_cpl_eco,hold_slack_ns,0.103059
+nalanda_cpl_eco,max_delays_ns,48.695
+nalanda_cpl_eco,passthrough_latency_spread,0
+nalanda_cpl_eco,period_ns,8.695
+nalanda_cpl_eco,power_mw,51.8429
+nalanda_cpl_eco,search_cycles_beyond_streaming,1465
+nalanda_cpl_eco,setup_slack_ns,0.246211
+nalanda_cpl_eco,synth_cells,56919
+nalanda_cpl_eco,timed_endpoints,26494
+nalanda_cpl_eco,wire_length_um,3.59879e+06
