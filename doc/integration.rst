@@ -143,9 +143,9 @@ the same figures.
      - 0.524 to 0.648 ns
      - 0.566 ns
 
-The port registers of ``core_clk`` lie within 0.278 ns of the mean at the
+The port registers of ``core_clk`` lie within 0.280 ns of the mean at the
 slow corner (sign-off port skew). The sign-off measures its mean arrival of
-2.608 ns from the top port through the ``sg13g2_buf_4`` that the block's
+2.581 ns from the top port through the ``sg13g2_buf_4`` that the block's
 constraints put on each input, which the models leave out.
 
 Port budgets

@@ -565,11 +565,11 @@ clock-to-output delay and the wire to the pin. The skew bound lets the top
 level treat each port group as one arrival.
 
 The bound of 3.0 ns is set by the outputs. The report input group comes
-nearest to it (2.947 ns at the slow corner in release-1, 2.939 ns in route-11) because its registers
+nearest to it (2.923 ns at the slow corner in release-1.1, 2.947 ns in release-1) because its registers
 include ``lift_level``, which the tree reaches through one of its slower
 branches. For an input a later clock adds the same time to the 4.3 ns left for
 the path from the pin, and costs only hold delay at the fast corner, where the
-group's insertion is 1.392 ns. The figure therefore stands, and the input
+group's insertion is 1.384 ns (release-1.1). The figure therefore stands, and the input
 groups keep the bound so that the top can treat every port group alike.
 
 Every register is on a scan chain. Eight chains on ``core_clk`` run from

@@ -134,8 +134,44 @@ extraction. Records are in this folder.
      - 0
      - 0, DRC and LVS pass, no antenna net
      - 923,807 final
+   * - eco-3
+     - working tree
+     - 4
+     - release 1.1's ECO on release-1's database, rounds routing the clock
+       nets again; whole sign-off under the release bars
+     - +0.244 (sign-off), under the +0.246 goal
+     - 0
+     - +0.103
+     - 0
+     - 0, DRC and LVS pass, no antenna net
+     - not kept
+   * - eco-5
+     - working tree (stage inputs of ab7ff1f)
+     - 4
+     - release 1.1's ECO on release-1's database, clock nets held; whole
+       sign-off with ``--record``, own checks, hand-off views accepted
+     - +0.246 (sign-off)
+     - 0
+     - +0.103
+     - 0
+     - 0, DRC (862 rules) and LVS pass, no antenna net
+     - 924,259 final
+   * - release-1.1
+     - ab7ff1f
+     - 4
+     - release 1.0's final database rebuilt, ECO to GDS, both configurations'
+       whole sign-off under the release bars with the lock compared, own
+       checks on both databases; hand-off views accepted, release 1.0's refused
+     - +0.246 (sign-off)
+     - 0
+     - +0.103
+     - 0
+     - 0, DRC and LVS pass, no antenna net
+     - 924,259 final
 
-``signoff.csv`` holds the main figures of release-1, written by ``signoff
+``signoff.csv`` holds the main figures of release 1.1 (``nalanda_cpl_eco``),
+written by ``signoff run --record`` on eco-5's database before the release
+run, and those of release-1 (``nalanda_cpl``), written by ``signoff
 run --record`` on that run's database in a run of its own after the release
 run (the command refuses to record in a release run; that run also gave
 SIGNOFF PASS, 29 checks passed, ``record`` not applicable). Release-1 itself
@@ -154,4 +190,5 @@ from one commit.
 Records: ``trial.rst`` (rows trial-8 and trial-4), ``route.rst`` (route-4),
 ``route5.rst`` (route-5), ``route6.rst`` (route-6), ``route7.rst`` (route-7),
 ``route8.rst`` (route-8), ``route9.rst`` (route-9), ``route11.rst``
-(route-11), ``release1.rst`` (release-1).
+(route-11), ``release1.rst`` (release-1), ``eco1.rst`` (eco-1 to eco-5),
+``release11.rst`` (release-1.1).

@@ -169,8 +169,9 @@ on its views and refused release 1.0's by the antenna rule.
 
 The frozen check counts 9 cells added (the buffers and delay cells; it takes
 the diodes and fillers as no change) and 108 nets routed again. The command's
-mutant sample caught 29 of 30 here against 28 of 30 on release-1's run, with
-the same RTL and bench. The duplicates tool finds one repeat in the change:
+mutant sample caught 29 of 30 here, with one more proved equivalent
+(survivor 17 of release-1), against 28 of 30 in release-1 and in the release
+run of release 1.1, with the same RTL and bench. The duplicates tool finds one repeat in the change:
 the collection of changed nets and the delay-cell insertion of
 ``eco/repair.tcl`` repeat lines of release 1.0's ``flow/nalanda_cpl/eco.tcl``,
 which stays as it is so that release 1.0 rebuilds.

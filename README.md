@@ -8,20 +8,79 @@ plane over up to 512 tips and reports every tip's lift, the coplanarity and a
 verdict on a valid/ready stream. It is one flat IHP SG13G2 block, `nalanda_cpl`,
 at 115 MHz, with eight SRAM macros.
 
-![routed layout, run release-1](runs/release1_layout.png)
+![routed layout, run release-1.1](runs/release11_layout.png)
 
-Release 1.0 is signed off: one `make signoff NUM_THREADS=8 RELEASE=1` from a
-clean checkout of commit `a38c18b`, with the specification's locked limits
-beside it, ran from RTL through the ECO stage to GDS, the command's whole run
-under its release bars in both modes at every corner, and the own checks. The
-command gave SIGNOFF PASS with `lock`, `goals` (the frozen outline's die
-area among them) and `record` passing, and every own check passed (run
-release-1, 156 minutes at eight threads). `make handoff` then wrote the
-hand-off views from that database, and the acceptance check, a top built,
-routed and timed from those views alone, passed on them. `signoff/pending`
-is empty and no bench item is pending. What stays open is in the release
-section: thin margins and a flow weakness, none of them a failed check.
-`runs/release1.rst` gives the tool's lines.
+Release 1.1 is signed off. It is an ECO on release 1.0's final database
+that puts an antenna diode on every input, so that a top may route wires of
+any length it uses into the pins, and buffers the nets whose extracted slew
+was inside the flow's 10% margin. One `make signoff NUM_THREADS=8 RELEASE=1`
+in a clean checkout of commit `ab7ff1f`, with the specification's locked
+limits beside it, ran the command under its release bars on release 1.0's
+configuration and on the ECO's, and every own check on both databases: SIGNOFF
+PASS for both, `frozen` passing in the ECO's (run release-1.1,
+`runs/release11.rst`). The clean build's release 1.0 stages had been made
+by `make final` at the previous commit, whose stage inputs are the same, and
+`make signoff` found them up to date and built the ECO itself. `make handoff` then wrote release 1.1's views, the
+acceptance check passed on them with 480 um top wires into the west inputs,
+and it refused release 1.0's views by the kit's antenna rule.
+`signoff/pending` is empty and no bench item is pending. Release 1.0 stays
+buildable and signed off beside it: `make` rebuilds its database unchanged
+and the ECO runs on a copy.
+
+## Release 1.1
+
+| | |
+|---|---|
+| version | 1.1 |
+| commit | `ab7ff1f` |
+| run | release-1.1, `make signoff NUM_THREADS=8 RELEASE=1` in a clean checkout with the locked limits beside it, then `make handoff NUM_THREADS=8` on its databases (`runs/release11.rst`) |
+| what changed | an `sg13g2_antennanp` (2.0 um2 of diffusion) on each of the 50 inputs beside its pin; buffers at the drivers of the 6 nets whose extracted slew was inside the 10% margin and delay cells at 3 endpoints whose extracted hold was inside 0.10 ns; GDS and SPEF written without their write time |
+| signed off | SIGNOFF PASS under the release bars for `signoff/nalanda_cpl.toml` (30 checks) and `signoff/nalanda_cpl_eco.toml` (30 checks, `frozen` keeping ports, pins, pin order, outline, logic, clock tree and placement, goals of setup +0.246 ns and hold +0.096 ns met); every own check on both databases and every hand-off check passed |
+| pending | none: `signoff/pending` is empty and no bench item is pending |
+
+What stays open, none of it a failed check:
+
+- The worst slew by pin keeps 10.0% of its limit (`_075583_/A`, 1.3498 of
+  1.5 ns), exactly the margin; setup is +0.246 ns and hold +0.103 ns.
+- The router marks 83 spacings between the clock nets and the rails in every
+  ECO session, by the clock nets' non-default rule. The ECO leaves those nets
+  alone, since the sign-off's routing check, which measures by the LEF's
+  rules, found none of them; no tool here checked them against the
+  non-default rule.
+- The ECO's rounds use release 1.0's `flow/nalanda_cpl/eco_guides.tcl` and
+  `eco_route.tcl` unchanged, and `eco/repair.tcl` repeats some lines of its
+  `eco.tcl`, so that release 1.0 rebuilds.
+- The search takes 1,465 cycles beyond streaming against 1,476; the report
+  input's clock insertion is 2.923 ns against the own 3.0 ns.
+- The command's mutant sample counts survivors 7, 17 and 94 in the release
+  run; the own power-gating check fails on each. In the recording run of
+  eco-5 it proved 17 equivalent, with the same RTL and bench.
+- The block carries no metal fill and leaves every layer below the kit's
+  global density minimum (`doc/integration.rst`); the top fills.
+
+Hand-off views, as the release run wrote them to `build/handoff/`. The
+release run's build and the build that recorded the figures, whose stage
+inputs are those of `ab7ff1f`, gave these sums for every file, the GDS and
+both SPEF files included.
+
+| File | View | SHA-256 |
+|---|---|---|
+| `nalanda_cpl.fast.spef` | parasitics, fast corner | `a5bac6365233da2070fcedb899ea9ad71d9801edc98ce1fb83f2d6d05cbc09b5` |
+| `nalanda_cpl.func.sdc` | block constraints, func | `f931ee7034458e588e3ee6c09c98fca1ca43287e481fa48f7f50ed837d18c1cf` |
+| `nalanda_cpl.gds` | layout | `e2a2100c226da56c31a37ea188923ba557a00246fffeb9af2ee0f6357ba9e08c` |
+| `nalanda_cpl.lef` | abstract, with antenna areas and the input diodes' diffusion | `ec4b2f1ff3f6c59379058a19b7e968dc9be0645fcbd52f9c7e1612302658a363` |
+| `nalanda_cpl.shift.sdc` | block constraints, shift | `bcc774b0be66f71c606192fe66d10a53974688765097e554a1715ac1f8c69c06` |
+| `nalanda_cpl.slow.spef` | parasitics, slow corner | `e347a12306677be5a4719c614ab024395421bc3522ba74b9644d9121c86beb7f` |
+| `nalanda_cpl.v` | scan-inserted netlist | `74b7cf54d5e03fc70f7e992b7d1e65d6500eec96ba43dbe6de10dbe96d509591` |
+| `nalanda_cpl_func_fast.lib` | Liberty, func, fast corner | `16ec0b738cb0d8d2134d447752898ca0dd275c1b8c3b80e430f320fb6c202e30` |
+| `nalanda_cpl_func_fast.top.sdc` | top constraints for that view | `bf1a5d5451c1c9b388a3cf217ea308bf69fde840520021f4a58a86f73b8a3c6b` |
+| `nalanda_cpl_func_slow.lib` | Liberty, func, slow corner | `6ec3c6e31684dd312192e215bb79ac9c26fe2fb601d093aeba00f6ae8fa01152` |
+| `nalanda_cpl_func_slow.top.sdc` | top constraints for that view | `c909f73f125741a7fef4863eb03e817586932dad659fe92892ae873a12e47100` |
+| `nalanda_cpl_shift_fast.lib` | Liberty, shift, fast corner | `03c4084f177109ae0337509f43217f4df20c8c6ed72d990d4d21c4b5b2e16ddd` |
+| `nalanda_cpl_shift_fast.top.sdc` | top constraints for that view | `9b70bd0f9c1648042fcf33dae3438e438bb89ba75af9237867353a986b829fb4` |
+| `nalanda_cpl_shift_slow.lib` | Liberty, shift, slow corner | `4b0d09b78ffb9fd9bcc10e04607fde4be9aed491128ff94bf88baed23fd04726` |
+| `nalanda_cpl_shift_slow.top.sdc` | top constraints for that view | `084b26b4753052af7c2907e8439f368b05456ffdb8e12c4d6529c9778d34daeb` |
+| `pin_order.txt` | pin order | `32a58f5571a42b3c7ccaaf51c6c5e5c2120436999a8fff5fdd58fe5ec9f97956` |
 
 ## Release 1.0
 
@@ -33,7 +92,8 @@ section: thin margins and a flow weakness, none of them a failed check.
 | signed off | SIGNOFF PASS under the release bars, 30 checks passed (`lock`, `goals` and `record` among them), none failed or pending; every own check and every hand-off check passed, the acceptance check included |
 | pending | none: `signoff/pending` is empty and no bench item is pending |
 
-What stays open, none of it a failed check:
+Release 1.0's section is as it was released. What stayed open in it, none
+of it a failed check (release 1.1 closes the first two):
 
 - Hold at the fast corner is +0.096 ns against the flow's repair margin of
   0.10 ns; the flow's and the sign-off's figures agree.
@@ -109,30 +169,30 @@ own figures are marked as such.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner, setup | 8.695 ns, 0.26 ns uncertainty, 5% OCV | +0.246 ns, TNS 0, met in both modes at every corner (sign-off); +0.246 ns in the flow | release-1 |
-| hold, fast corner | met, 50 ps uncertainty | +0.096 ns, met in both modes at every corner (sign-off); +0.096 ns in the flow, which repairs to 0.10 ns | release-1 |
-| ring clock and scan shift | 25 MHz | met (sign-off, modes func and shift); shift setup +18.5 ns slow | release-1 |
-| port budgets | west 3.5 ns, east 3.9 ns, report 4.3 ns, ring 16 ns | met; the sign-off's sdc check holds the constraints to them | release-1 |
-| clock skew at the port registers | 0.30 ns in each port group (own); 0.5 ns from the mean (sign-off) | at most 0.249 ns in a group (report input, slow) by the own check; sign-off 0.278 ns, 0 of 151 port registers over | release-1 |
-| clock insertion at the port registers | at most 3.0 ns (own) | 2.947 ns slow, 1.392 ns fast at most (report input; the specification gives the reason it stands) | release-1 |
-| clock slew | 150 ps at the typical corner (sign-off) | 85.8 ps | release-1 |
-| pass-through latency, pin to pin | constant, at most 7 cycles | 6 cycles in every bench run; 7 flops on every loop-free west-to-east path of the routed netlist (paths through the registers that feed back on themselves, into east_tip and east_label, are listed and left out) | release-1 |
-| outline | 1.6:1, west to east, 47% at freeze | core 2,211.36 x 1,383.48 um, 1.598:1; die 3,137,874 um2 (the locked goal); 47.3% at the floorplan, 52.4% routed | release-1 |
-| edges and pin order | west, east, north as specified, none south | every pin on its edge and in the order of pin_order.txt (west 31, east 77, north 28) | release-1 |
-| layers | Metal1 to Metal5 for signals | routing check passes with Metal5 as the top signal layer; no global-route overflow | release-1 |
-| static IR drop | 3% per rail | 0.129% VDD, 0.131% VSS, ideal feed at every TopMetal1 pin | release-1 |
-| power | not specified | 51.8 mW on the workload (typical corner) | release-1 |
-| DRC, LVS | clean, no waiver | DRC passes (590 rules of the kit's KLayout deck under the release bars, which leave out the kit's extra rules at this size; 862 in route-11; density not checked); LVS passes with the SRAMs as black boxes | release-1 |
-| antennas | none | none | release-1 |
-| slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 1.451 ns against 1.5 (3.3% free; the flow repairs to 10%, see `runs/release1.rst`), worst SRAM output load 20.0 fF against 64 | release-1 |
-| scan | 8 chains on core_clk, 1 on ring_clk | every chain shifts at its traced length, 667 or 668 flops on core_clk and 269 on ring_clk | release-1 |
-| four-state after reset | no control output unknown | every control output known in test and functional mode; scan outputs carry unknown scan data | release-1 |
-| size | about 32,000 cells | 56,919 cells after synthesis, 63,447 in the final database | release-1 |
-| coverage, lines and branches | 90% | 98.5% lines, 97.6% branches | release-1 |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20; the own power-gating check fails on each of the three survivors | release-1 |
-| pixel rate, frames dropped | 2 pixels a cycle, none | 2.0, 0 | release-1 (bench, workload) |
-| search of 512 tips, 16 passes | 16 x 512 / LANES + 1,476 cycles | 3,513 cycles at the ports, drain and extraction included: 1,465 beyond streaming | release-1 (bench, workload) |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, pin order | written by `make handoff`: Liberty in both modes at both corners with supply pins, antenna areas on every pin; checked against one another and accepted by a top built, routed and timed from them alone | release-1 |
+| core clock, slow corner, setup | 8.695 ns, 0.26 ns uncertainty, 5% OCV | +0.246 ns, TNS 0, met in both modes at every corner (sign-off, +0.24621); +0.246 ns in the flow; goal no worse than release 1.0's +0.246 ns met | release-1.1 |
+| hold, fast corner | met, 50 ps uncertainty | +0.103 ns, met in both modes at every corner (sign-off); the ECO repairs to 0.10 ns by extraction; goal no worse than release 1.0's +0.096 ns met | release-1.1 |
+| ring clock and scan shift | 25 MHz | met (sign-off, modes func and shift) | release-1.1 |
+| port budgets | west 3.5 ns, east 3.9 ns, report 4.3 ns, ring 16 ns | met; the sign-off's sdc check holds the constraints to them | release-1.1 |
+| clock skew at the port registers | 0.30 ns in each port group (own); 0.5 ns from the mean (sign-off) | at most 0.250 ns in a group (report input, slow) by the own check; sign-off 0.280 ns, 0 of 151 port registers over | release-1.1 |
+| clock insertion at the port registers | at most 3.0 ns (own) | 2.923 ns slow, 1.384 ns fast at most (report input; the specification gives the reason it stands) | release-1.1 |
+| clock slew | 150 ps at the typical corner (sign-off) | 85.8 ps | release-1.1 |
+| pass-through latency, pin to pin | constant, at most 7 cycles; unchanged by the ECO | 6 cycles in every bench run (goal 6 to 6 met); 7 flops on every loop-free west-to-east path of the routed netlist (paths through the registers that feed back on themselves, into east_tip and east_label, are listed and left out) | release-1.1 |
+| outline | 1.6:1, west to east, 47% at freeze; unchanged by the ECO | core 2,211.36 x 1,383.48 um, 1.598:1; die 3,137,874 um2 (the locked goal); 47.3% at the floorplan, 52.4% routed; frozen outline unchanged | release-1.1 |
+| edges and pin order | west, east, north as specified, none south; unchanged by the ECO | every pin on its edge and in the order of pin_order.txt (west 31, east 77, north 28); frozen pins and pin order unchanged | release-1.1 |
+| layers | Metal1 to Metal5 for signals | routing check passes with Metal5 as the top signal layer | release-1.1 |
+| static IR drop | 3% per rail | 0.129% VDD, 0.131% VSS, ideal feed at every TopMetal1 pin | release-1.1 |
+| power | not specified | 51.8 mW on the workload (typical corner) | release-1.1 |
+| DRC, LVS | clean, no waiver | DRC passes (590 rules of the kit's KLayout deck under the release bars, which leave out the kit's extra rules at this size; 862 in the recording run, eco-5; density not checked); LVS passes with the SRAMs as black boxes | release-1.1 |
+| antennas | none inside; a top wire of any length into each input | none inside; a diode of 2.0 um2 on each of the 50 inputs, and the acceptance top with 480 um west wires within the kit's rule (nearest net at 2.5% of its limit); release 1.0's views refused by it | release-1.1 |
+| slew, capacitance, fanout | Liberty and SDC limits; 10% of each limit free (the flow's margin) | met; by pin at both corners at least 10.0% of the slew limit free (`_075583_/A` 1.3498 of 1.5 ns) and 28.9% of the capacitance limit (own check); worst SRAM output load 20.0 fF against 64 (sign-off) | release-1.1 |
+| scan | 8 chains on core_clk, 1 on ring_clk | every chain shifts at its traced length, 667 or 668 flops on core_clk and 269 on ring_clk | release-1.1 |
+| four-state after reset | no control output unknown | every control output known in test and functional mode; scan outputs carry unknown scan data | release-1.1 |
+| size | about 32,000 cells | 56,919 cells after synthesis, 63,514 in the final database | release-1.1 |
+| coverage, lines and branches | 90% | 98.5% lines, 97.6% branches | release-1.1 |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20; the own power-gating check fails on each of the three survivors | release-1.1 |
+| pixel rate, frames dropped | 2 pixels a cycle, none | 2.0, 0 | release-1.1 (bench, workload) |
+| search of 512 tips, 16 passes | 16 x 512 / LANES + 1,476 cycles | 3,513 cycles at the ports, drain and extraction included: 1,465 beyond streaming | release-1.1 (bench, workload) |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC, pin order | written by `make handoff`: Liberty in both modes at both corners with supply pins, antenna areas and the diodes' diffusion on every pin; checked against one another and accepted by a top built, routed and timed from them alone; the same sums from two builds | release-1.1 |
 
 The cell count is 1.78 times the planned 32,000 at the smallest legal lane
 count. Neither the function nor the lane count was changed to reach the plan's
@@ -149,8 +209,9 @@ number.
 | `tests/cases/` | generated test cases and the own checks' bad inputs |
 | `constraints/` | SDC: clocks, ports, crossings, and the `func`, `shift` and flow modes |
 | `flow/` | Yosys and OpenROAD stage scripts; `flow/nalanda_cpl/` holds the block's setup, outline, floorplan, pin order, power grid and ECO |
+| `eco/` | release 1.1's ECO on release 1.0's final database |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configuration (the block's part, release 1.0's and release 1.1's), locked limits, open items |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools
@@ -178,8 +239,10 @@ alone (commit `f03fe7d`), 26 minutes beside an eight-thread flow run (commit
 one (commit `4d9256c`).
 
 The whole sign-off, from a clean checkout to GDS, the command and the own
-checks: 156 minutes at eight threads in release-1, of which the three ECO
-passes of five reroute rounds each took 101; 127 minutes in route-9 and 230
+checks: in release-1.1, 124 minutes for release 1.0's stages and then 68 for
+the rest (release 1.0's sign-off beside the 48-minute ECO, then the ECO's
+sign-off and own checks); 156 minutes at eight threads in release-1, of
+which release 1.0's three ECO passes of five reroute rounds each took 101; 127 minutes in route-9 and 230
 minutes in route-11, on other machines of the same kind, where placement took
 up to three times as long:
 
@@ -208,6 +271,24 @@ each extracting and judging the one before it; a pass that finds nothing to
 repair changes nothing. The last pass's own routes are judged only by the
 sign-off. `ECO=0` takes the routed database as it is.
 
+Release 1.1's ECO (`make eco-final`) copies release 1.0's final database and
+its sign-off extraction to `build/eco/` and runs `eco/repair.tcl` on them: a
+diode on each input net beside its pin, a `sg13g2_buf_4` at the driver of
+each net with a pin under 10% of its slew limit at either corner, read pin by
+pin from the timer's list on the extracted parasitics, and a delay cell at
+each endpoint under 0.10 ns of extracted hold. The rounds of release 1.0's
+ECO route the changed nets, and `eco/held_markers.py` keeps the router's
+spacing markers on clock nets that the ECO did not change out of them. Each
+pass extracts and judges the one before, and the ECO ends at the first pass
+that changes nothing; one that still changes the database at the fourth
+fails. The ECO runs at eight threads whatever `NUM_THREADS` says, since its
+routes repeat exactly only at one count. The final stage of release 1.0 then
+writes the ECO's database, GDS and SPEF, and `eco/fixed_dates.py` sets their
+write times to zero and the epoch. `make signoff` runs release 1.0's
+sign-off and own checks while the ECO builds, then the ECO's sign-off
+(`signoff/nalanda_cpl_eco.toml`) and the own checks on its database, among
+them `scripts/eco_check.tcl`, which must also fail on release 1.0's.
+
 Stages, each restarting from the previous stage's saved database and redone
 only when the content of its inputs changes:
 
@@ -218,12 +299,15 @@ The own checks alone, on the final database: `make own-checks`, or
 `scan-shift`, `four-state`, `port-targets`, `power-gating` and their `-bad`
 targets.
 
-The hand-off views of the final database (GDS, abstract LEF with antenna
+The hand-off views of release 1.1's final database (GDS, abstract LEF with antenna
 areas, Liberty in both modes at the slow and fast corners with supply pins,
 constraints for a top, scan-inserted netlist, SPEF at both corners, SDC of
 both modes, pin order, SHA-256 sums) go to `build/handoff/`. They are checked
 against one another, read back, and accepted by a top that is built, routed
-and timed from them alone (`doc/integration.rst`):
+and timed from them alone (`doc/integration.rst`). Release 1.0's views then
+go to `build/handoff-1.0/`, where the acceptance must refuse them by the
+antenna rule, and the integration notes' density and static-pin figures to
+the ECO's reports:
 
     make handoff
 
@@ -240,11 +324,17 @@ The project's own scripts cover what the command does not measure:
 | `scripts/port_targets.tcl` | utilization and outline, clock skew and insertion delay at the port registers, pin sides and order |
 | `scripts/passthrough_latency.py` | flops on every west-to-east path of the netlist |
 | `scripts/check_floorplan.tcl` | placed design against the floorplan and scan targets, in CI |
-| `scripts/handoff_check.py` | hand-off views present, their pins, directions and outline alike, antenna values on the abstract's pins, Liberty corners distinct and supplies as pg pins, both modes' clocks, the SHA-256 sums |
+| `scripts/handoff_check.py` | hand-off views present, their pins, directions and outline alike, antenna values on the abstract's pins (for release 1.1 a diode's diffusion on every input), Liberty corners distinct and supplies as pg pins, both modes' clocks, the SHA-256 sums |
 | `scripts/handoff_read.tcl` | the abstract and the four Liberty views read back into OpenROAD without a warning |
+| `scripts/eco_check.tcl` | release 1.1's targets on its final database: a diode within 40 um of every input pin, 10% of every slew and capacitance limit free, pin by pin at both corners |
+| `scripts/layer_density.py` | metal density of the GDS per layer, over the die and in the kit's 800 um windows (figures for the integration notes) |
+| `scripts/static_pins.tcl` | latency of `scan_en` and `test_mode` to the registers at the slow corner (figures for the integration notes) |
 | `scripts/handoff_accept.tcl` | a top built from the views alone: the block placed as a macro with its west inputs driven from 480 um away, its supplies joined from TopMetal2, every signal routed on Metal2 to Metal5 without a marker, each input net judged by the kit's antenna rule with the abstract's partial and diffusion areas, timing in both modes at both corners |
 
-Each has bad inputs in `tests/cases/` that it must refuse. The scan outputs
+Each has bad inputs that it must refuse: in `tests/cases/`, and for
+`eco_check.tcl` release 1.0's database. `layer_density.py` and
+`static_pins.tcl` only report figures; each was seen once to fail on a wrong
+layer or port name, and neither has a bad input in the Makefile. The scan outputs
 carry unknown scan data after a reset, since the chains end on datapath
 registers without a reset, and the four-state check reports them without
 failing.
