@@ -1,7 +1,10 @@
 DESIGN ?= nalanda_cpl
+# the top module; the eight-lane derivative (DESIGN=nalanda_cpl_l8) keeps it
+TOP := nalanda_cpl
+DESIGN_JSON ?= design.json
 FLOW_DIR ?= build/flow
 NUM_THREADS ?= 8
-DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 PARAMS ?=
 
 # LANES=4 synthesizes a run-time copy of the package with that lane count
@@ -21,15 +24,17 @@ RUN := flow/run.sh $(FLOW_DIR)
 STAMP := flow/stamp.sh
 STAMPS := $(FLOW_DIR)/stamps
 
-SETUP := flow/kit.tcl flow/common.tcl flow/$(DESIGN)/setup.tcl
-SDC := $(wildcard constraints/$(DESIGN).*.sdc)
+# a derivative's setup reads the top's, so both count (one file for release 1.x)
+DESIGN_SETUP := $(sort flow/$(TOP)/setup.tcl flow/$(DESIGN)/setup.tcl)
+SETUP := flow/kit.tcl flow/common.tcl $(DESIGN_SETUP)
+SDC := $(wildcard constraints/$(TOP).*.sdc)
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null | head -1)
 YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
 
 .PHONY: all synth synth-count floorplan place cts groute route eco final ci-flow ci-checks \
         check-floorplan check-floorplan-bad clean FORCE
 
-all: final eco-final
+all: final eco-final l8-final
 
 # stages
 synth: $(FLOW_DIR)/1_synth.v
@@ -45,7 +50,7 @@ synth-count: $(FLOW_DIR)/1_synth.v
 	@cat $(FLOW_DIR)/reports/synth_cells_by_unit.txt
 
 $(STAMPS)/synth: FORCE | $(LANES_PACKAGE)
-	@$(STAMP) $@ $(DESIGN_FILES) flow/synth.tcl flow/unit_count.py flow/kit.tcl flow/$(DESIGN)/setup.tcl -- "$(PARAMS)" "$(YOSYS_VERSION)"
+	@$(STAMP) $@ $(DESIGN_FILES) flow/synth.tcl flow/unit_count.py flow/kit.tcl $(DESIGN_SETUP) -- "$(PARAMS)" "$(YOSYS_VERSION)"
 
 $(LANES_PACKAGE): rtl/cpl_pkg.sv
 	mkdir -p $(@D)
@@ -55,10 +60,10 @@ $(LANES_PACKAGE): rtl/cpl_pkg.sv
 $(FLOW_DIR)/1_synth.v: $(STAMPS)/synth
 	FLOW_OUT=$(FLOW_DIR) FLOW_FILES="$(DESIGN_FILES)" FLOW_PARAMS="$(PARAMS)" $(RUN) 1_synth yosys -c flow/synth.tcl
 	python3 flow/unit_count.py $(FLOW_DIR)/reports/synth_stat_units.json $(FLOW_DIR)/reports/synth_cells_by_unit.txt \
-	  $(DESIGN) $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib > /dev/null
+	  $(TOP) $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib > /dev/null
 
 $(STAMPS)/floorplan: FORCE | $(FLOW_DIR)/1_synth.v
-	@$(STAMP) $@ $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/scan.tcl flow/$(DESIGN)/outline.tcl \
+	@$(STAMP) $@ $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/scan.tcl flow/$(DESIGN)/outline.tcl $(wildcard flow/$(DESIGN)/outline_frozen.tcl) \
 	  flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl flow/$(DESIGN)/pin_order.txt $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)"
 
 $(FLOW_DIR)/2_floorplan.odb: $(STAMPS)/floorplan
@@ -89,7 +94,7 @@ $(FLOW_DIR)/5_route.odb: $(STAMPS)/route
 	$(RUN) 5_route $(OPENROAD) flow/route.tcl
 
 $(STAMPS)/eco: FORCE | $(FLOW_DIR)/5_route.odb
-	@$(STAMP) $@ $(FLOW_DIR)/5_route.odb flow/extract.tcl flow/$(DESIGN)/eco_extract.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_guides.tcl flow/$(DESIGN)/eco_route.tcl $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)" "$(ECO_PASSES)" "$(ECO_RIP_ROUNDS)"
+	@$(STAMP) $@ $(FLOW_DIR)/5_route.odb $(if $(FLOW_HELD_MARKERS),eco/held_markers.py) flow/extract.tcl flow/$(DESIGN)/eco_extract.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_guides.tcl flow/$(DESIGN)/eco_route.tcl $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)" "$(ECO_PASSES)" "$(ECO_RIP_ROUNDS)"
 
 $(FLOW_DIR)/5_eco.odb: $(STAMPS)/eco
 	for pass in $$(seq 1 $(ECO_PASSES)); do \
@@ -98,13 +103,20 @@ $(FLOW_DIR)/5_eco.odb: $(STAMPS)/eco
 	  $(RUN) 5_eco_$$pass $(OPENROAD) flow/$(DESIGN)/eco.tcl || exit 1; \
 	  $(RUN) 5_eco_guides_$$pass $(OPENROAD) flow/$(DESIGN)/eco_guides.tcl || exit 1; \
 	  $(RUN) 5_eco_route_$$pass $(OPENROAD) flow/$(DESIGN)/eco_route.tcl || exit 1; \
+	  $(FLOW_HELD_MARKERS) \
 	  for round in $$(seq 1 $(ECO_RIP_ROUNDS)); do \
 	    read markers antennas unrouted < $(FLOW_DIR)/5_eco.state; \
 	    [ "$$markers" -gt 0 ] || [ "$$antennas" -gt 0 ] || [ "$$unrouted" -gt 0 ] || break; \
 	    ECO_RIP=$$round $(RUN) 5_eco_rip_$$pass.$$round $(OPENROAD) flow/$(DESIGN)/eco_guides.tcl || exit 1; \
 	    $(RUN) 5_eco_route_$$pass.$$round $(OPENROAD) flow/$(DESIGN)/eco_route.tcl || exit 1; \
+	    $(FLOW_HELD_MARKERS) \
 	  done; \
 	done
+
+# the derivative's rounds hold the router's spacing markers on clock nets that
+# its ECO left alone, as release 1.1's do; release 1.0's rounds route them again
+FLOW_HELD_MARKERS = $(if $(filter nalanda_cpl_l8,$(DESIGN)),[ "$$(cat $(FLOW_DIR)/5_eco_repaired.changed)" = 0 ] || \
+  python3 eco/held_markers.py $(FLOW_DIR) || exit 1;)
 
 # ECO=1 puts the ECO stage between routing and the final stage: timing, slew,
 # capacitance and antenna repair on the extracted database, routed again with
@@ -220,6 +232,83 @@ ECO_OWN = GATE_NETLIST=$(ECO_DIR)/6_final.v GATE_STITCHED="--flow-report $(FLOW_
 eco-own-checks: $(ECO_DIR)/6_final.gds
 	$(MAKE) --no-print-directory -k $(ECO_OWN) own-checks eco-check eco-check-bad
 
+# the eight-lane derivative, in a build folder of its own. Its stages are
+# release 1.0's with its own setup, floorplan and ECO stage (input diodes and
+# slew by extraction, then release 1.0's repair); its thread count is pinned,
+# since its routes repeat exactly only at one count
+L8_DIR ?= build/l8
+L8_THREADS ?= 12
+L8_VARS = DESIGN=nalanda_cpl_l8 DESIGN_JSON=design_l8.json FLOW_DIR=$(L8_DIR) NUM_THREADS=$(L8_THREADS)
+L8_CHECKS ?= build/l8_checks
+L8_OWN = GATE_DIR=$(L8_CHECKS)/scan_check PORT_DIR=$(L8_CHECKS)/port_targets POWER_DIR=$(L8_CHECKS)/power_gating
+
+.PHONY: l8-final l8-place l8-signoff l8-own-checks l8-floorplan-checks l8-eco-check l8-bench l8-early l8-ci-flow ci-l8
+
+l8-final:
+	$(MAKE) --no-print-directory $(L8_VARS) final
+
+l8-place:
+	$(MAKE) --no-print-directory $(L8_VARS) place
+
+# the floorplan check on the floorplan, the placement, the clock tree and the
+# final database: the channels' density counts every cell in them (L8-3)
+L8_CHECK_STAGES ?= 2_floorplan 3_place 4_cts 6_final
+
+l8-floorplan-checks:
+	for stage in $(L8_CHECK_STAGES); do \
+	  CHECK_DATABASE=$(L8_DIR)/$$stage.odb FLOW_DESIGN=nalanda_cpl_l8 flow/run.sh $(L8_DIR) check_floorplan_$$stage \
+	    openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl || status=1; \
+	done; exit $${status:-0}
+
+# release 1.1's own check of diodes, slew and capacitance by extraction
+l8-eco-check:
+	mkdir -p $(L8_CHECKS)
+	$(call ECO_CHECK,$(L8_DIR)) > $(L8_CHECKS)/eco_check.log 2>&1 || { grep -E '^(PASS|FAIL) ' $(L8_CHECKS)/eco_check.log; tail -5 $(L8_CHECKS)/eco_check.log; exit 1; }
+	grep -E '^(PASS|FAIL) ' $(L8_CHECKS)/eco_check.log
+
+l8-own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory -k $(L8_VARS) $(L8_OWN) own-checks || status=1; \
+	$(MAKE) --no-print-directory -k l8-floorplan-checks || status=1; \
+	$(MAKE) --no-print-directory -k l8-eco-check || status=1; \
+	exit $$status
+
+# the derivative's whole sign-off and own checks
+l8-signoff: l8-final
+	status=0; \
+	$(call SIGNOFF_RUN,nalanda_cpl_l8) || status=1; \
+	$(MAKE) --no-print-directory -k l8-own-checks || status=1; \
+	exit $$status
+
+l8-bench:
+	signoff run signoff/nalanda_cpl_l8.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/l8_bench
+
+l8-early: l8-place
+	signoff run signoff/nalanda_cpl_l8.toml --early $(L8_DIR)/3_place.odb -j $(NUM_THREADS) --out build/signoff/l8_early
+
+# the derivative's views, in a folder of their own, against one another,
+# read back and accepted by a top with 480 um west wires (L8-2)
+L8_HANDOFF ?= build/l8_handoff
+
+.PHONY: l8-handoff
+l8-handoff: l8-final
+	$(MAKE) --no-print-directory $(L8_VARS) handoff-views handoff-check VIEWS_DIR=$(L8_DIR) HANDOFF_DIR=$(L8_HANDOFF)
+
+# the derivative in CI: its bench, mutants and flow through placement with
+# the flow's checks and the floorplan check, then the command's early run
+l8-ci-flow: l8-place
+	$(MAKE) --no-print-directory $(L8_VARS) ci-checks
+	$(MAKE) --no-print-directory l8-floorplan-checks L8_CHECK_STAGES="2_floorplan 3_place"
+
+ci-l8:
+	mkdir -p build/logs
+	status=0; \
+	$(MAKE) --no-print-directory l8-bench NUM_THREADS=$(CI_L8_BENCH_THREADS) > build/logs/ci_l8_bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory l8-ci-flow l8-early || status=1; \
+	wait $$bench || status=1; \
+	cat build/logs/ci_l8_bench.log; \
+	exit $$status
+
 # checks
 ci-flow: $(FLOW_DIR)/3_place.odb
 	$(MAKE) --no-print-directory ci-checks check-floorplan check-floorplan-bad
@@ -261,7 +350,9 @@ own-checks: $(OWN_CHECKS)
 
 # every check runs, whatever an earlier one gave, and any failure fails the
 # target. Release 1.0's sign-off and own checks run while the ECO builds
-# release 1.1, whose sign-off and own checks follow. RELEASE=1 applies the
+# release 1.1, whose sign-off and own checks follow; then the eight-lane
+# derivative is built in its own folder and signed off (l8-signoff alone does
+# only that). RELEASE=1 applies the
 # release bars, under which nothing may be open and the figures are compared
 # with runs/signoff.csv. The command refuses to record in a release run, so
 # the two are refused here before the flow starts
@@ -284,6 +375,7 @@ signoff: final
 	else \
 	  tail -40 build/logs/eco_final.log; echo "the ECO failed, see build/logs/eco_final.log"; status=1; \
 	fi; \
+	$(MAKE) --no-print-directory -k l8-signoff || status=1; \
 	exit $$status
 
 # hand-off views of the final database: GDS, abstract LEF, Liberty at the slow
@@ -296,9 +388,9 @@ signoff: final
 HANDOFF_DIR ?= build/handoff
 VIEWS_DIR ?= $(ECO_DIR)
 VIEW_RUN = FLOW_DIR=$(VIEWS_DIR) flow/run.sh $(VIEWS_DIR)
-# release 1.1's inputs carry a diode of 2.0 um2 each
-HANDOFF_CHECK = python3 scripts/handoff_check.py --top $(DESIGN) --pin-order flow/$(DESIGN)/pin_order.txt \
-  --def $(VIEWS_DIR)/6_final.def $(if $(filter $(ECO_DIR),$(VIEWS_DIR)),--input-diffusion 2.0)
+# the inputs of release 1.1 and of the derivative carry a diode of 2.0 um2 each
+HANDOFF_CHECK = python3 scripts/handoff_check.py --top $(TOP) --pin-order flow/$(DESIGN)/pin_order.txt \
+  --def $(VIEWS_DIR)/6_final.def $(if $(filter $(ECO_DIR) $(L8_DIR),$(VIEWS_DIR)),--input-diffusion 2.0)
 
 .PHONY: handoff handoff-views handoff-check handoff-accept handoff-bad handoff-release1 handoff-refused integration-figures
 
@@ -321,7 +413,7 @@ handoff-views: $(VIEWS_DIR)/6_final.gds
 	mkdir -p $(HANDOFF_DIR)
 	VIEW=lef VIEW_OUT=$(HANDOFF_DIR) $(VIEW_RUN) 7_view_lef $(OPENROAD) flow/views.tcl
 	python3 flow/lef_antenna.py $(VIEWS_DIR)/reports/handoff_abstract.lef $(VIEWS_DIR)/reports/handoff_ports.txt \
-	  $(HANDOFF_DIR)/$(DESIGN).lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  $(HANDOFF_DIR)/$(TOP).lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 	for mode in func shift; do for corner in slow fast; do \
 	  VIEW=lib VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_OUT=$(HANDOFF_DIR) \
@@ -330,9 +422,9 @@ handoff-views: $(VIEWS_DIR)/6_final.gds
 	for mode in func shift; do \
 	  VIEW=sdc VIEW_MODE=$$mode VIEW_OUT=$(HANDOFF_DIR) $(VIEW_RUN) 7_view_sdc_$$mode $(OPENROAD) flow/views.tcl || exit 1; \
 	done
-	cp $(VIEWS_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(VIEWS_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
-	for corner in slow fast; do cp $(VIEWS_DIR)/6_final.$$corner.spef $(HANDOFF_DIR)/$(DESIGN).$$corner.spef; done
+	cp $(VIEWS_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(VIEWS_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).v
+	for corner in slow fast; do cp $(VIEWS_DIR)/6_final.$$corner.spef $(HANDOFF_DIR)/$(TOP).$$corner.spef; done
 	cp flow/$(DESIGN)/pin_order.txt $(HANDOFF_DIR)/pin_order.txt
 	$(call handoff_sums,$(HANDOFF_DIR))
 
@@ -342,7 +434,7 @@ handoff_sums = cd $(1) && rm -f SHA256SUMS && sha256sum $$(ls | grep -vx SHA256S
 # a top built from the views of a folder alone, routed once and timed in
 # each mode at each corner, with its work files next to the folder
 handoff_accept = status=0; work=$(1).work; rm -rf $$work; mkdir -p $$work; \
-  export HANDOFF_DIR=$(1) HANDOFF_TOP=$(DESIGN) ACCEPT_DIR=$$work; \
+  export HANDOFF_DIR=$(1) HANDOFF_TOP=$(TOP) ACCEPT_DIR=$$work; \
   ACCEPT_STEP=route $(OPENROAD) scripts/handoff_accept.tcl 2>&1 | tee $$work/route.log | grep -E '^(PASS|FAIL) ' || status=1; \
   for mode in func shift; do for corner in slow fast; do \
     ACCEPT_STEP=time ACCEPT_MODE=$$mode ACCEPT_CORNER=$$corner $(OPENROAD) scripts/handoff_accept.tcl 2>&1 | \
@@ -353,7 +445,7 @@ handoff_accept = status=0; work=$(1).work; rm -rf $$work; mkdir -p $$work; \
 # the views against one another, read back, and accepted by a top: any of
 # the three fails the folder
 handoff_verify = status=0; $(HANDOFF_CHECK) $(1) || status=1; \
-  HANDOFF_DIR=$(1) HANDOFF_TOP=$(DESIGN) openroad -no_init -exit scripts/handoff_read.tcl 2>&1 | grep -E '^(PASS|FAIL) ' || status=1; \
+  HANDOFF_DIR=$(1) HANDOFF_TOP=$(TOP) openroad -no_init -exit scripts/handoff_read.tcl 2>&1 | grep -E '^(PASS|FAIL) ' || status=1; \
   ( $(call handoff_accept,$(1)) ) || status=1; \
   [ $$status -eq 0 ]
 
@@ -395,7 +487,7 @@ handoff-release1:
 handoff-refused:
 	mkdir -p $(VIEWS_DIR)/reports
 	{ status=0; $(HANDOFF_CHECK) $(HANDOFF_DIR) || status=1; \
-	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP=$(DESIGN) openroad -no_init -exit scripts/handoff_read.tcl 2>&1 | grep -E '^(PASS|FAIL) ' || status=1; \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP=$(TOP) openroad -no_init -exit scripts/handoff_read.tcl 2>&1 | grep -E '^(PASS|FAIL) ' || status=1; \
 	  [ $$status -eq 0 ]; } | tee $(VIEWS_DIR)/reports/handoff_refused_check.txt
 	if { $(call handoff_accept,$(HANDOFF_DIR)); } > $(VIEWS_DIR)/reports/handoff_refused_accept.txt 2>&1; then \
 	  echo "the acceptance passed $(HANDOFF_DIR), which it must refuse"; exit 1; fi
@@ -418,4 +510,17 @@ bench:
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_place.odb -j $(NUM_THREADS)
 
-ci: model-test bench ci-flow early
+# release 1.x's checks and the derivative's run side by side: the
+# derivative's flow on CI_L8_THREADS of the cores and its bench on
+# CI_L8_BENCH_THREADS
+CI_L8_THREADS ?= 4
+CI_L8_BENCH_THREADS ?= 3
+
+ci:
+	mkdir -p build/logs
+	status=0; \
+	$(MAKE) --no-print-directory ci-l8 NUM_THREADS=$(CI_L8_THREADS) L8_THREADS=$(CI_L8_THREADS) > build/logs/ci_l8.log 2>&1 & l8=$$!; \
+	$(MAKE) --no-print-directory model-test bench ci-flow early || status=1; \
+	wait $$l8 || { status=1; echo "the derivative's CI checks failed"; }; \
+	echo "--- the derivative's CI checks (build/logs/ci_l8.log)"; cat build/logs/ci_l8.log; \
+	exit $$status

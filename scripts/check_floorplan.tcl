@@ -5,9 +5,12 @@ set ::env(FLOW_DIR) [file dirname $database]
 source flow/common.tcl
 source flow/scan.tcl
 
-# outline fixed at RTL freeze, core and die in um
-set frozen_core {2211.36 1383.48}
-set frozen_die {2231.52 1406.16}
+# outline fixed at RTL freeze, core and die in um: release 1.x's, or the one
+# of a derivative's outline_frozen.tcl
+set floorplan_frozen {core {2211.36 1383.48} die {2231.52 1406.16}}
+if {[file exists flow/$design/outline_frozen.tcl]} { source flow/$design/outline_frozen.tcl }
+set frozen_core [dict get $floorplan_frozen core]
+set frozen_die [dict get $floorplan_frozen die]
 
 read_db $database
 if {[info exists ::env(CHECK_APPLY)] && $::env(CHECK_APPLY) ne ""} { source $::env(CHECK_APPLY) }

@@ -12,7 +12,7 @@ PORT_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_
   $(PORT_MACROS:%=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/%_slow_1p08V_125C.lib)
 PORT_TCL = PORT_DATABASE=$(PORT_DATABASE) PORT_SPEF=$(PORT_SPEF) PORT_SYNTH_NETLIST=$(PORT_SYNTH_NETLIST) \
   PORT_PIN_ORDER=$(PIN_ORDER) PORT_OUT=$(PORT_DIR) NUM_THREADS=$(PORT_THREADS) $(PORT_OPENROAD) scripts/port_targets.tcl
-PORT_LATENCY = python3 scripts/passthrough_latency.py --top $(DESIGN) $(addprefix --liberty ,$(PORT_LIBERTY))
+PORT_LATENCY = python3 scripts/passthrough_latency.py --top $(TOP) $(addprefix --liberty ,$(PORT_LIBERTY))
 
 .PHONY: port-targets port-targets-bad
 

@@ -1,10 +1,11 @@
 POWER_DIR ?= build/power_gating
 POWER_PYTHON := $(or $(PYTHON_EXE),python3)
+POWER_DESIGN ?= $(DESIGN_JSON)
 
 .PHONY: power-gating power-gating-bad
 
 power-gating:
-	$(POWER_PYTHON) scripts/power_gating.py $(POWER_DIR)
+	$(POWER_PYTHON) scripts/power_gating.py $(POWER_DIR) --design $(POWER_DESIGN)
 
 # each case patches a copy of rtl/, which the check must refuse with the case's message
 power-gating-bad:
@@ -15,7 +16,7 @@ power-gating-bad:
 	  copy=$(POWER_DIR)/bad/$$name; \
 	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/rtl; \
 	  patch -s -p1 -d $$copy < $$case || { echo "$$case does not apply to rtl/"; exit 1; }; \
-	  if $(POWER_PYTHON) scripts/power_gating.py $$copy --rtl $$copy/rtl > $$copy/check.log 2>&1; then \
+	  if $(POWER_PYTHON) scripts/power_gating.py $$copy --rtl $$copy/rtl --design $(POWER_DESIGN) > $$copy/check.log 2>&1; then \
 	    echo "power_gating passed $$case, which must fail"; exit 1; \
 	  fi; \
 	  grep -qF -- "$$expected" $$copy/check.log || \

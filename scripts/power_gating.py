@@ -111,6 +111,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out_dir")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"))
+    parser.add_argument("--design", default="design.json", help="design description, from the project's root")
     options = parser.parse_args()
 
     out_dir = os.path.abspath(options.out_dir)
@@ -118,11 +119,11 @@ def main():
     report = os.path.join(out_dir, "power_gating.txt")
     if os.path.exists(report):
         os.remove(report)
-    with open(os.path.join(ROOT, "design.json")) as stream:
+    with open(os.path.join(ROOT, options.design)) as stream:
         design = json.load(stream)
     unknown = [plusargs for plusargs in RUNS if plusargs not in design["bench"]["plusargs"]]
     if unknown:
-        print(f"power_gating: FAIL: runs not in design.json: {', '.join(unknown)}")
+        print(f"power_gating: FAIL: runs not in {options.design}: {', '.join(unknown)}")
         return 1
 
     started = time.time()
@@ -136,7 +137,7 @@ def main():
         results = list(pool.map(lambda plusargs: simulate(binary, plusargs, out_dir), RUNS))
     simulated = time.time() - started - built
 
-    lines = [f"rtl {os.path.abspath(options.rtl)}", f"build {built:.0f} s, runs {simulated:.1f} s", "",
+    lines = [f"rtl {os.path.abspath(options.rtl)}, {options.design}", f"build {built:.0f} s, runs {simulated:.1f} s", "",
              f"{'run':<24} {'seconds':>7} {'bank cycles':>27} {'lane edges':>27} {'solver':>7} {'loads':>6}  result"]
     status = 0
     for result in results:

@@ -1,0 +1,1 @@
+../nalanda_cpl/eco_route.tcl
