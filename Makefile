@@ -227,7 +227,8 @@ eco-check-bad: $(FLOW_DIR)/6_final.gds
 # the project's own checks on the ECO's database; the scan chains are release 1.0's
 ECO_OWN = GATE_NETLIST=$(ECO_DIR)/6_final.v GATE_STITCHED="--flow-report $(FLOW_DIR)/reports/scan_chains.txt" \
   GATE_DIR=build/eco_checks/scan_check PORT_DATABASE=$(ECO_DIR)/6_final.odb PORT_SPEF=$(ECO_DIR)/6_final.spef \
-  PORT_NETLIST=$(ECO_DIR)/6_final.v PORT_DIR=build/eco_checks/port_targets POWER_DIR=build/eco_checks/power_gating
+  PORT_NETLIST=$(ECO_DIR)/6_final.v PORT_DIR=build/eco_checks/port_targets POWER_DIR=build/eco_checks/power_gating \
+  EXTRA_DIR=build/eco_checks/extra_cases
 
 eco-own-checks: $(ECO_DIR)/6_final.gds
 	$(MAKE) --no-print-directory -k $(ECO_OWN) own-checks eco-check eco-check-bad
@@ -240,7 +241,8 @@ L8_DIR ?= build/l8
 L8_THREADS ?= 12
 L8_VARS = DESIGN=nalanda_cpl_l8 DESIGN_JSON=design_l8.json FLOW_DIR=$(L8_DIR) NUM_THREADS=$(L8_THREADS)
 L8_CHECKS ?= build/l8_checks
-L8_OWN = GATE_DIR=$(L8_CHECKS)/scan_check PORT_DIR=$(L8_CHECKS)/port_targets POWER_DIR=$(L8_CHECKS)/power_gating
+L8_OWN = GATE_DIR=$(L8_CHECKS)/scan_check PORT_DIR=$(L8_CHECKS)/port_targets POWER_DIR=$(L8_CHECKS)/power_gating \
+  EXTRA_DIR=$(L8_CHECKS)/extra_cases
 
 .PHONY: l8-final l8-place l8-signoff l8-own-checks l8-floorplan-checks l8-eco-check l8-bench l8-early l8-ci-flow ci-l8
 
@@ -339,10 +341,10 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 # own gate-level, port and power checks
-include scripts/gate_checks.mk scripts/port_targets.mk scripts/power_gating.mk
+include scripts/gate_checks.mk scripts/port_targets.mk scripts/power_gating.mk scripts/extra_cases.mk
 
 OWN_CHECKS := scan-shift scan-shift-bad four-state four-state-bad port-targets port-targets-bad \
-  power-gating power-gating-bad
+  power-gating power-gating-bad extra-cases extra-cases-bad
 
 .PHONY: signoff own-checks
 

@@ -1177,6 +1177,42 @@ for a negative z and once for a positive one.
     return case
 
 
+def parity_part():
+    """Tips whose x + y extreme is decided by one unit, between a tip with an
+    odd y and a later one with an even y.
+
+    P and Q fill slots 0 to 3 and 5 to 7, so the start triangle is
+    (0, 1, 4). C1 (odd y) comes before C2 (even y) in tip order and C2's sum
+    is one less, so slot 4 holds C2 and the start triangle is the seating
+    plane. Where the sum reads y's lowest bit as 1, the two sums tie, slot 4
+    keeps C1, and the search takes a second pass.
+    """
+    p, q = (10, 110), (110, 10)
+    c1, c2 = (30, 31), (32, 28)
+    tips = raster_order([p + (100,), q + (100,), c1 + (100,), c2 + (90,)])
+    points = [(t[0], t[1]) for t in tips]
+    slots = m.extremes(points)
+    found = m.search(tips)
+    assert slots[4] == tips.index(c2 + (90,)) and found.status == m.CONVERGED and found.passes == 1
+    odd_sums = [x + (y | 1) for x, y in points]
+    mutated = list(slots)
+    mutated[4] = odd_sums.index(min(odd_sums))
+    assert mutated[4] == tips.index(c1 + (100,)) and m.search(tips, slots=mutated).passes == 2
+    return tips
+
+
+def case_extreme_sum_parity():
+    case = CaseFile("extreme_sum_parity", """
+The x + y extreme slot decided by one unit of y's lowest bit (parity_part):
+one pass when slot 4 holds the later tip with the smaller sum, two where the
+sum would read that bit as 1.
+""")
+    case.ready("high")
+    case.cfg(config(128, 128, copl_limit=100, lift_limit=100))
+    case.frame(tips_frame(128, 128, parity_part()), 100, figures=True, note="slot 4 from y's lowest bit")
+    return case
+
+
 def case_merge_timing():
     case = CaseFile("merge_timing", """
 Merge events against the window end and against new labels. A comb of
@@ -1234,7 +1270,7 @@ BUILDERS = [
     case_issue_ring_reset, case_issue_refused, case_ties, case_saturation,
     case_exhaustion, case_oversize, case_labeling, case_random_grids,
     case_backpressure, case_lift_steps, case_extreme_slots, case_merge_timing,
-    case_open_flush,
+    case_open_flush, case_extreme_sum_parity,
 ]
 
 
