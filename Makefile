@@ -94,7 +94,7 @@ $(FLOW_DIR)/5_route.odb: $(STAMPS)/route
 	$(RUN) 5_route $(OPENROAD) flow/route.tcl
 
 $(STAMPS)/eco: FORCE | $(FLOW_DIR)/5_route.odb
-	@$(STAMP) $@ $(FLOW_DIR)/5_route.odb $(if $(FLOW_HELD_MARKERS),eco/held_markers.py) flow/extract.tcl flow/$(DESIGN)/eco_extract.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_guides.tcl flow/$(DESIGN)/eco_route.tcl $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)" "$(ECO_PASSES)" "$(ECO_RIP_ROUNDS)"
+	@$(STAMP) $@ $(FLOW_DIR)/5_route.odb $(if $(FLOW_HELD_MARKERS),eco/held_markers.py flow/$(DESIGN)/held_markers.py) flow/extract.tcl flow/$(DESIGN)/eco_extract.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_guides.tcl flow/$(DESIGN)/eco_route.tcl $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)" "$(ECO_PASSES)" "$(ECO_RIP_ROUNDS)"
 
 $(FLOW_DIR)/5_eco.odb: $(STAMPS)/eco
 	for pass in $$(seq 1 $(ECO_PASSES)); do \
@@ -114,9 +114,11 @@ $(FLOW_DIR)/5_eco.odb: $(STAMPS)/eco
 	done
 
 # the derivative's rounds hold the router's spacing markers on clock nets that
-# its ECO left alone, as release 1.1's do; release 1.0's rounds route them again
+# its ECO left alone, as release 1.1's do (flow/nalanda_cpl_l8/held_markers.py
+# runs eco/held_markers.py with the supply nets kept out of the changed nets);
+# release 1.0's rounds route them again
 FLOW_HELD_MARKERS = $(if $(filter nalanda_cpl_l8,$(DESIGN)),[ "$$(cat $(FLOW_DIR)/5_eco_repaired.changed)" = 0 ] || \
-  python3 eco/held_markers.py $(FLOW_DIR) || exit 1;)
+  python3 flow/nalanda_cpl_l8/held_markers.py $(FLOW_DIR) || exit 1;)
 
 # ECO=1 puts the ECO stage between routing and the final stage: timing, slew,
 # capacitance and antenna repair on the extracted database, routed again with

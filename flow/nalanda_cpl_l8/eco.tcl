@@ -213,6 +213,60 @@ if {$failing || $antennas > 0 || $electrical > 0} {
     set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set nets $name $net }
   }
+
+  # older wires on Metal1 and Metal2 over a signal pin of a new, resized or
+  # moved cell go too.
+  # In the derivative's first pass a slew buffer's input via landed on a clock
+  # net's Metal2 wire (clknet_leaf_345_core_clk_regs over
+  # slew_buffer_1_525035/A), and the router named the short by the new net
+  # alone, so each round routed that net again into the same short
+  set bucket [flow_micron 10]
+  set cell_grid {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+      set box [$iterm getBBox]
+      for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+        for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+          dict lappend cell_grid $bx,$by [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$iterm getNet] getName]]
+        }
+      }
+    }
+  }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set crossing 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $nets [$net getName]] || [set wire [$net getWire]] eq "NULL"} continue
+    set shapes [odb::dbWirePathItr]
+    $shapes begin $wire
+    set hit 0
+    while {!$hit && [$shapes getNextPath $path]} {
+      while {!$hit && [$shapes getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          if {[[$via getBottomLayer] getName] ni {Metal1 Metal2}} continue
+        } elseif {[[$shape getTechLayer] getName] ni {Metal1 Metal2}} continue
+        set x0 [$shape xMin]; set y0 [$shape yMin]; set x1 [$shape xMax]; set y1 [$shape yMax]
+        for {set bx [expr {$x0 / $bucket}]} {!$hit && $bx <= $x1 / $bucket} {incr bx} {
+          for {set by [expr {$y0 / $bucket}]} {!$hit && $by <= $y1 / $bucket} {incr by} {
+            if {![dict exists $cell_grid $bx,$by]} continue
+            foreach box [dict get $cell_grid $bx,$by] {
+              lassign $box cx0 cy0 cx1 cy1 pin_net
+              if {$pin_net ne [$net getName] && $x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} { set hit 1; break }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} { dict set nets [$net getName] $net; incr crossing }
+  }
+  utl::info FLW 125 "ECO pass $pass: $crossing older nets with Metal1 or Metal2 over a pin of a new or moved cell."
+
   dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
