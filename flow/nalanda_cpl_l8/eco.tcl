@@ -93,6 +93,15 @@ if {$failing || $antennas > 0 || $electrical > 0} {
 
   remove_fillers
 
+  # nets above the antenna ratio get diodes here, on the routed database, as
+  # release 1.0's rounds give them once a round's routes are clean: in the
+  # derivative's first pass one marker that no round cleared (ring_clk beside
+  # its input diode) kept that repair from running, and 21 nets stayed over
+  # the ratio
+  if {$antennas > 0} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_ratio_margin
+  }
+
   foreach bterm $bare_inputs {
     set net [$bterm getNet]
     set name [string trimright input_diode_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _] _]
