@@ -5,7 +5,9 @@ The plan was reviewed against the requirements by working concrete cases
 through it. A second set of cases (R-1 to R-6) came from a later reading of the
 plan and the requirements. Cases E-1 to E-3 cover release 1.1, the ECO on
 release 1.0's final database, since it changes the layout that the top
-receives. Each row gives the failing case, its severity, the
+receives. Cases L8-1 to L8-4 cover the eight-lane derivative (``LANES`` = 8,
+``signoff/nalanda_cpl_l8.toml``); its runs are named in ``runs/README.rst``.
+Each row gives the failing case, its severity, the
 fix in the specification and the test or run that covers it. Bench runs are
 named as in ``design.json`` and run by ``signoff run signoff/nalanda_cpl.toml
 --only bench``. Case files are in ``tests/cases/``. Every listed run passed on
@@ -179,3 +181,55 @@ the RTL at LANES 4 in release-1's bench check (16 of 16 items).
      - the ECO's last pass in the run record; ``eco_check.tcl`` items
        ``max_slew`` and ``max_capacitance``; goals ``setup_slack_ns`` and
        ``hold_slack_ns`` of ``signoff/nalanda_cpl_eco.toml``
+   * - L8-1
+     - At eight lanes a result register at each channel's south end, ahead
+       of the reduction tree, delays the last lane's tag by a cycle in every
+       pass: the bound becomes 16 x (64 + 81) + 196 = 2,516 cycles and the
+       workload frame about 2,505, against 2,500.
+     - serious
+     - No register is added to the pass loop. The reduction tree keeps its
+       two register stages: the first merges four lanes and registers the
+       result, the second merges the two results with the running extremes
+       (specification, "Eight-lane derivative").
+     - goal ``bench_search_cycles`` at most 2,500 in
+       ``signoff/nalanda_cpl_l8.limits.toml``: 2,489 cycles with 512 tips and
+       16 passes in run l8-bench (``make l8-bench``); the bound derived in the
+       specification; placed slow-corner slack of the tree's first stage
+       (``u_search.u_reduce.low_part`` endpoints, +0.99 ns in run l8-trial)
+   * - L8-2
+     - The derivative's plain flow ends like release 1.0's: a 480 um top
+       wire into ``west_height[3]`` carries 108.28 um2 of metal against 21.84
+       um2 allowed, 31 of 50 input nets break the rule, and slew is judged
+       only by the placement estimate.
+     - serious
+     - The derivative's ECO stage (``flow/nalanda_cpl_l8/eco.tcl``) puts an
+       ``sg13g2_antennanp`` on every input beside its pin and a buffer at the
+       driver of each net with a pin inside the slew margin by extraction,
+       pin by pin at both corners, before release 1.0's repair and ahead of
+       the final stage.
+     - ``make l8-eco-check`` (``scripts/eco_check.tcl`` items ``diodes``,
+       ``max_slew`` and ``max_capacitance`` on ``build/l8``); ``make
+       l8-handoff``: the derivative's views against one another and the
+       acceptance with 480 um west wires
+   * - L8-3
+     - Channels sized from the lanes alone (about 84,000 um2 for a pair with
+       scan flops, grown by 15%) end above 65% after the clock tree, once the
+       bank's read captures and the tree's first stage are placed there too.
+     - moderate
+     - Each channel's area counts the lane pair, the registers outside the
+       lanes that capture the bank's outputs and a quarter of the reduction
+       tree, grown by 15%: 113,199 um2 and 1,451 um wide at 65%
+       (``flow/nalanda_cpl_l8/floorplan.tcl``, report
+       ``floorplan_channels.txt``).
+     - ``make l8-floorplan-checks``: ``scripts/check_floorplan.tcl`` on the
+       floorplan, the placement, the clock tree and the final database of
+       ``build/l8``, failing a channel above 65%
+   * - L8-4
+     - A cell limit raised to twice the eight-lane trial (144,786) leaves a
+       design 75% larger unflagged and moves a requirement to fit the design.
+     - moderate
+     - The limit stays the specification's 64,000; the command holds the
+       synthesized count to 1.5 times it (96,000).
+     - the command's ``size`` check in the derivative's whole sign-off run
+       (run l8-pass1), on 73,451 cells after synthesis
+

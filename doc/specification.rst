@@ -36,7 +36,8 @@ Parameters
    * - ``LANES``
      - 4
      - evaluation lanes, 4 or 8, set in ``cpl_pkg``; 4 brings the design
-       nearest its planned size (see the README)
+       nearest its planned size (see the README). The eight-lane derivative
+       sets 8 in a package file of its own (see "Eight-lane derivative")
    * - maximum row length
      - 1,024 pixels (512 pairs)
      -
@@ -678,3 +679,87 @@ signal pins. Signals route on Metal1 to Metal5. Metal5 stripes run
 horizontally across the SRAMs' Metal4 supply pins and TopMetal1 stripes run
 vertically. The block's supply pins are the TopMetal1 stripes, and TopMetal2 is
 left to the top level. The static drop limit is 3% on each rail.
+
+Eight-lane derivative
+---------------------
+
+The derivative is the same design at ``LANES`` = 8, a second hardened block
+beside release 1.1 with the same top module ``nalanda_cpl``, ports, pin order,
+edges, clocks and modes. Its package is ``rtl/cpl_pkg_l8.sv`` (module name
+``cpl_pkg``, ``LANES`` = 8), listed in place of ``rtl/cpl_pkg.sv`` in its own
+design description ``design_l8.json``; every other source file is release
+1.x's, unchanged. Its flow settings are ``flow/nalanda_cpl_l8/``, its sign-off
+configuration ``signoff/nalanda_cpl_l8.toml`` and its build folder
+``build/l8``.
+
+Lanes and the pass. One read at one address of the four tip banks gives eight
+tips; bank ``k``'s two tips go to lanes ``2k`` and ``2k+1``. A stream takes
+512 / 8 = 64 cycles and a pass 64 + 80 cycles, so the search bound is
+16 x (64 + 80) + 196 = 2,500 cycles from the last tip written to the result.
+The reduction tree keeps its two register stages as in release 1.x: its first
+stage merges four lanes (lanes 0 to 3, and 4 to 7) and registers the result,
+its second merges the two results with the running extremes, and no register
+is added to the pass loop. The bench's workload frame of 512 tips and 16
+passes measured 2,489 cycles at eight lanes (1,024 streaming and 1,465 beyond).
+``W_min`` is 5,400 cycles ("Frame timing limits").
+
+Outline. The outline follows release 1.x's rules on the derivative's
+netlist at its RTL freeze: 47% utilization counting standard cells with scan
+flops and without synthesis buffers plus the macros, a 1.6:1 rectangle with its
+long axis west to east, and the same edges. The synthesized netlist has 73,451
+cells, 69,987 without synthesis buffers, whose cells take 939,431 um2 with
+scan flops; with the macros' 680,220 um2 the core at 47% is 3,446,066 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - core
+     - 2,348.16 x 1,466.64 um (3,443,905 um2), 47.0% utilization
+   * - die
+     - 2,368.32 x 1,489.32 um (3,527,186 um2), margins 10.08 um west and
+       east and 11.34 um north and south
+   * - macros
+     - placed as in release 1.x ("Floorplan"), the tip banks about 100 um
+       from the east edge
+
+The outline is fixed in ``flow/nalanda_cpl_l8/outline_frozen.tcl`` and stays
+for later netlists; the floorplan check compares the core and die with it.
+
+Lane channels. Each tip bank has a channel under it that holds its lane pair at
+65% density or less. Its area counts every cell to be placed in it: the two
+lanes with scan flops, the registers outside the lanes that capture the bank's
+outputs, and a quarter of the reduction tree, all grown by 15% for the clock
+tree and repair. The channel is 160 um tall between the banks (120 um of rows
+inside the halos) and extends west until its rows hold that area at 65%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Lanes
+     - Lanes (um2)
+     - Captures (um2)
+     - Tree share (um2)
+     - Grown (um2)
+     - Width (um)
+   * - 0 to 2
+     - 2k, 2k+1
+     - 83,814
+     - 4,064
+     - 10,555
+     - 113,199
+     - 1,451.0
+   * - 3
+     - 6, 7
+     - 83,814
+     - 4,064
+     - 10,555
+     - 113,199
+     - 1,244.2
+
+Bank 3's channel lies on the south halo of its bank alone, so it needs less
+width. Channel density is measured at the floorplan, the placement, after the
+clock tree and on the final database (``make l8-floorplan-checks``).
+

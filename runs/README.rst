@@ -168,6 +168,18 @@ extraction. Records are in this folder.
      - 0
      - 0, DRC and LVS pass, no antenna net
      - 924,259 final
+   * - l8-trial
+     - working tree (stage inputs of 1a57537)
+     - 8
+     - the derivative's synthesis, outline, placement, clock tree and global
+       route in ``build/l8`` (flow's own timing); its bench with mutants
+       (l8-bench) and the command's early run (l8-early)
+     - +0.964 placed, +0.090 after the tree, 0.000 at global route
+     - 0
+     - +0.100 after the tree, +0.089 at global route
+     - 0
+     - not routed
+     - 939,431 after synthesis (scan flops, no ABC buffers)
 
 ``signoff.csv`` holds the main figures of release 1.1 (``nalanda_cpl_eco``),
 written by ``signoff run --record`` on eco-5's database before the release

@@ -23,9 +23,15 @@ by `make final` at the previous commit, whose stage inputs are the same, and
 `make signoff` found them up to date and built the ECO itself. `make handoff` then wrote release 1.1's views, the
 acceptance check passed on them with 480 um top wires into the west inputs,
 and it refused release 1.0's views by the kit's antenna rule.
-`signoff/pending` is empty and no bench item is pending. Release 1.0 stays
+No item of release 1.x is pending. Release 1.0 stays
 buildable and signed off beside it: `make` rebuilds its database unchanged
 and the ECO runs on a copy.
+
+The eight-lane derivative (`LANES` = 8, `signoff/nalanda_cpl_l8.toml`) is not
+signed off: its first whole pass is recorded with every miss in `tb/pending`,
+and its RTL and outline are frozen (section "Eight-lane derivative" below).
+Release 1.x's stage inputs are those of its release commit, so `make`
+rebuilds release 1.0's database and release 1.1's ECO unchanged.
 
 ## Release 1.1
 
@@ -204,14 +210,15 @@ number.
 |---|---|
 | `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking testbench, scan shift and four-state benches |
+| `tb/` | self-checking testbench, scan shift, four-state and power-gating benches; `tb/pending`, the open-item list |
 | `model/` | reference model, case generator and model tests |
 | `tests/cases/` | generated test cases and the own checks' bad inputs |
 | `constraints/` | SDC: clocks, ports, crossings, and the `func`, `shift` and flow modes |
-| `flow/` | Yosys and OpenROAD stage scripts; `flow/nalanda_cpl/` holds the block's setup, outline, floorplan, pin order, power grid and ECO |
+| `flow/` | Yosys and OpenROAD stage scripts; `flow/nalanda_cpl/` holds the block's setup, outline, floorplan, pin order, power grid and ECO; `flow/nalanda_cpl_l8/` the eight-lane derivative's setup, frozen outline, floorplan and ECO stage (other files link to release 1.x's) |
 | `eco/` | release 1.1's ECO on release 1.0's final database |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration (the block's part, release 1.0's and release 1.1's), locked limits, open items |
+| `signoff/` | sign-off configuration (the part shared with the derivative, release 1.x's block part, release 1.0's, release 1.1's and the derivative's) and the locked limits |
+| `design.json`, `design_l8.json` | design descriptions of release 1.x and of the derivative, which lists `rtl/cpl_pkg_l8.sv` (`LANES` = 8) in place of `rtl/cpl_pkg.sv` |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools
@@ -232,7 +239,13 @@ It runs the model tests and the case-file check, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement with its checks
 (unconstrained endpoints, unmatched constraints, macro legality, supply
 connections), the floorplan and scan target check with its bad cases, and
-`signoff run --early` on the placed database. It took 674 s at four threads
+`signoff run --early` on the placed database. Beside them, on
+`CI_L8_THREADS` (4) and `CI_L8_BENCH_THREADS` (3) threads, it runs the same
+for the eight-lane derivative (`make ci-l8`): `signoff run
+signoff/nalanda_cpl_l8.toml --only lock,design,bench,coverage,mutants`, its
+flow through placement with the flow's checks and the floorplan check, and
+its `--early` run. At commit `8d03f92` it passed in 989 s in a clean clone
+with an empty HOME on 2, 1 and 1 threads, beside a 12-thread flow run. It took 674 s at four threads
 alone (commit `f03fe7d`), 26 minutes beside an eight-thread flow run (commit
 `f79abfb`), about 13 minutes alone on another machine of the same kind
 (commit `e0497ba`) and 11 minutes beside an eight-thread flow run on a faster
@@ -248,7 +261,9 @@ up to three times as long:
 
     make signoff
 
-`make signoff` fails while the command's verdict is not SIGNOFF PASS; with
+`make signoff` then builds and signs off the derivative (`make l8-signoff`),
+so it fails while the derivative is open. It fails while the command's
+verdict is not SIGNOFF PASS; with
 `RECORD=1` the command also writes the run's figures to `runs/signoff.csv`,
 and with `RELEASE=1` it applies its release bars, under which nothing may be
 open and the figures must lie within 2% of `runs/signoff.csv`. The command
@@ -289,6 +304,21 @@ sign-off and own checks while the ECO builds, then the ECO's sign-off
 (`signoff/nalanda_cpl_eco.toml`) and the own checks on its database, among
 them `scripts/eco_check.tcl`, which must also fail on release 1.0's.
 
+The eight-lane derivative builds in `build/l8` at 12 threads, whatever
+`NUM_THREADS` says, with release 1.0's stage scripts and its own settings
+(`DESIGN=nalanda_cpl_l8 DESIGN_JSON=design_l8.json`). Its ECO stage
+(`flow/nalanda_cpl_l8/eco.tcl`) puts the input diodes and the slew buffers
+by extraction in before release 1.0's repair on the extracted database, and
+its rounds hold the router's rail-to-clock spacing markers as release 1.1's
+do:
+
+    make l8-final           # to GDS
+    make l8-signoff         # the command on signoff/nalanda_cpl_l8.toml, then l8-own-checks
+    make l8-own-checks      # own checks on build/l8: scan, four-state, ports, power gating,
+                            # extra cases, the floorplan check at four stages, eco_check.tcl
+    make l8-handoff         # views in build/l8_handoff, checked and accepted with 480 um west wires
+    make l8-bench           # the command's bench, coverage and mutants at eight lanes
+
 Stages, each restarting from the previous stage's saved database and redone
 only when the content of its inputs changes:
 
@@ -323,7 +353,8 @@ The project's own scripts cover what the command does not measure:
 | `scripts/power_gating.py` | in the RTL bench wrapped by `tb/power_gating_tb.sv`, tip banks enabled only to be written or read, lane and solver clocks rising only after their gate took the enable, and the solver's differences changing only on a load |
 | `scripts/port_targets.tcl` | utilization and outline, clock skew and insertion delay at the port registers, pin sides and order |
 | `scripts/passthrough_latency.py` | flops on every west-to-east path of the netlist |
-| `scripts/check_floorplan.tcl` | placed design against the floorplan and scan targets, in CI |
+| `scripts/check_floorplan.tcl` | placed design against the floorplan and scan targets, in CI; for the derivative also after the clock tree and on the final database, with each channel's density |
+| `scripts/extra_cases.py` | the RTL bench on case files beyond the command's twelve bench runs (`extreme_sum_parity`), for both lane counts |
 | `scripts/handoff_check.py` | hand-off views present, their pins, directions and outline alike, antenna values on the abstract's pins (for release 1.1 a diode's diffusion on every input), Liberty corners distinct and supplies as pg pins, both modes' clocks, the SHA-256 sums |
 | `scripts/handoff_read.tcl` | the abstract and the four Liberty views read back into OpenROAD without a warning |
 | `scripts/eco_check.tcl` | release 1.1's targets on its final database: a diode within 40 um of every input pin, 10% of every slew and capacitance limit free, pin by pin at both corners |
