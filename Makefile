@@ -270,8 +270,26 @@ l8-eco-check:
 	$(call ECO_CHECK,$(L8_DIR)) > $(L8_CHECKS)/eco_check.log 2>&1 || { grep -E '^(PASS|FAIL) ' $(L8_CHECKS)/eco_check.log; tail -5 $(L8_CHECKS)/eco_check.log; exit 1; }
 	grep -E '^(PASS|FAIL) ' $(L8_CHECKS)/eco_check.log
 
+# the derivative's RTL freeze: every file of its design description as in the
+# manifest (scripts/rtl_freeze.py write design_l8.json $(L8_FREEZE) writes it)
+L8_FREEZE := flow/nalanda_cpl_l8/rtl_freeze.sha256
+
+.PHONY: l8-freeze-check l8-freeze-check-bad
+l8-freeze-check:
+	python3 scripts/rtl_freeze.py check design_l8.json $(L8_FREEZE)
+
+l8-freeze-check-bad:
+	mkdir -p $(L8_CHECKS)
+	if python3 scripts/rtl_freeze.py check design_l8.json tests/cases/rtl_freeze_bad/changed_lane.sha256 \
+	    > $(L8_CHECKS)/rtl_freeze_bad.log 2>&1; then \
+	  echo "rtl_freeze.py passed tests/cases/rtl_freeze_bad/changed_lane.sha256, which must fail"; exit 1; fi
+	grep -q '^FAIL rtl/cpl_lane.sv changed' $(L8_CHECKS)/rtl_freeze_bad.log || \
+	  { echo "rtl_freeze.py failed changed_lane.sha256 without 'FAIL rtl/cpl_lane.sv changed'"; exit 1; }
+	echo "rtl_freeze.py fails changed_lane.sha256 as expected: $$(grep -m1 '^FAIL' $(L8_CHECKS)/rtl_freeze_bad.log)"
+
 l8-own-checks:
 	status=0; \
+	$(MAKE) --no-print-directory -k l8-freeze-check l8-freeze-check-bad || status=1; \
 	$(MAKE) --no-print-directory -k $(L8_VARS) $(L8_OWN) own-checks || status=1; \
 	$(MAKE) --no-print-directory -k l8-floorplan-checks || status=1; \
 	$(MAKE) --no-print-directory -k l8-eco-check || status=1; \
@@ -301,6 +319,7 @@ l8-handoff: l8-final
 # the derivative in CI: its bench, mutants and flow through placement with
 # the flow's checks and the floorplan check, then the command's early run
 l8-ci-flow: l8-place
+	$(MAKE) --no-print-directory l8-freeze-check l8-freeze-check-bad
 	$(MAKE) --no-print-directory $(L8_VARS) ci-checks
 	$(MAKE) --no-print-directory l8-floorplan-checks L8_CHECK_STAGES="2_floorplan 3_place"
 

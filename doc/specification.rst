@@ -763,3 +763,14 @@ Bank 3's channel lies on the south halo of its bank alone, so it needs less
 width. Channel density is measured at the floorplan, the placement, after the
 clock tree and on the final database (``make l8-floorplan-checks``).
 
+RTL freeze. The derivative's RTL is frozen at the files that
+``design_l8.json`` lists, as they stand since commit ``1a57537``: release
+1.x's sources unchanged and ``rtl/cpl_pkg_l8.sv`` with ``LANES`` = 8. The
+outline above (core 2,348.16 x 1,466.64 um, die 2,368.32 x 1,489.32 um,
+3,527,186 um2) is derived from that RTL's netlist and stands as the
+derivative's die-area goal. ``flow/nalanda_cpl_l8/rtl_freeze.sha256``, written
+by ``scripts/rtl_freeze.py``, holds each file's SHA-256; ``make
+l8-freeze-check`` fails on a changed, missing or added file (in CI and in the
+derivative's own checks), and fails on
+``tests/cases/rtl_freeze_bad/changed_lane.sha256`` as it must. A change to the
+RTL after the freeze needs a new outline derivation and a new manifest.
