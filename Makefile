@@ -69,11 +69,14 @@ $(STAMPS)/floorplan: FORCE | $(FLOW_DIR)/1_synth.v
 $(FLOW_DIR)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(RUN) 2_floorplan $(OPENROAD) flow/floorplan.tcl
 
+# a design's own placement script, where it has one, runs release 1.x's
+PLACE_SCRIPT := $(or $(wildcard flow/$(DESIGN)/place.tcl),flow/place.tcl)
+
 $(STAMPS)/place: FORCE | $(FLOW_DIR)/2_floorplan.odb
-	@$(STAMP) $@ $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/scan.tcl $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)"
+	@$(STAMP) $@ $(FLOW_DIR)/2_floorplan.odb flow/place.tcl $(filter-out flow/place.tcl,$(PLACE_SCRIPT)) flow/scan.tcl $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)"
 
 $(FLOW_DIR)/3_place.odb: $(STAMPS)/place
-	$(RUN) 3_place $(OPENROAD) flow/place.tcl
+	$(RUN) 3_place $(OPENROAD) $(PLACE_SCRIPT)
 
 $(STAMPS)/cts: FORCE | $(FLOW_DIR)/3_place.odb
 	@$(STAMP) $@ $(FLOW_DIR)/3_place.odb flow/cts.tcl $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)"

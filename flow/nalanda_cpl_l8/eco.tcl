@@ -58,6 +58,7 @@ set eco_slew_buffer sg13g2_buf_4
 set slew_list_length 400
 set slow_nets {}
 set slow_loads {}
+set slow_drivers {}
 foreach scene {slow fast} {
   utl::redirectStringBegin
   report_check_types -max_slew -max_count $slew_list_length -scenes $scene -digits 4 -no_line_splits
@@ -73,7 +74,7 @@ foreach scene {slow fast} {
     set net [$iterm getNet]
     if {[$net getSigType] ne "SIGNAL"} { utl::error FLW 115 "pin $name of [$net getSigType] net [$net getName] is inside the slew margin." }
     dict set slow_nets [$net getName] [format "%s %.3f/%.2f ns %s" $name $slew $limit $scene]
-    if {[$iterm isInputSignal]} { dict lappend slow_loads [$net getName] $name }
+    if {[$iterm isInputSignal]} { dict lappend slow_loads [$net getName] $name } else { dict set slow_drivers [$net getName] 1 }
   }
   if {!$listed || ($listed == $slew_list_length && $last_slack < 0.15)} {
     utl::error FLW 117 "the $scene slew list of $listed pins ends at $last_slack ns of slack."
@@ -128,14 +129,14 @@ if {$failing || $antennas > 0 || $electrical > 0} {
     }
     if {$driver eq ""} { utl::error FLW 124 "net $net_name is inside the slew margin and has no cell driver." }
     set buffer slew_buffer_$pass\_$buffers
-    # loads inside the margin get a buffer beside them, which takes the
-    # wire to them off their pins: in the derivative's first full pass a
-    # buffer at the driver left tip bank 3's A_DIN[3] at 0.694 ns against its
-    # 0.6 ns limit, a slew made by the wire across the core, which a stronger
-    # driver does not cut. A net with only its driver's pin inside the margin
-    # gets the buffer at the driver
+    # a driver inside the margin gets a buffer beside it, which takes the
+    # net's load off it. Loads inside the margin behind a driver within it get
+    # a buffer beside them, which takes the wire to them off their pins: in
+    # the derivative's first ECO attempts a buffer at the driver left tip bank
+    # 3's A_DIN[3] at 0.694 ns against its 0.6 ns limit, a slew made by the
+    # wire across the core, which a stronger driver does not cut
     set loads [expr {[dict exists $slow_loads $net_name] ? [lsort -unique [dict get $slow_loads $net_name]] : {}}]
-    if {[llength $loads]} {
+    if {[llength $loads] && ![dict exists $slow_drivers $net_name]} {
       set sum_x 0
       set sum_y 0
       foreach load $loads {

@@ -77,13 +77,23 @@ proc capture_area {bank} {
   return $area
 }
 
-# north-east stack: a channel under each bank, extending west until its rows hold
-# the bank's lanes, captures and tree share at the density limit; a channel
-# beside the north-west band cannot pass it, so it grows downwards instead
+# north-east stack: a channel under each bank. Its top rows, a band of
+# lane_band_rows rows under the bank's halo, hold the registers that capture
+# the bank's outputs beside their pins and what placement's legalizer moves
+# out of the lane region; below the band, the lane region holds the bank's
+# lane pair, grown by lane_growth, at lane_density_limit over whole rows. The
+# region extends west until its rows hold that area; a channel beside the
+# north-west band cannot pass it, so its region grows downwards instead. Edges
+# lie on rows and sites: a region edge between rows stopped the detailed
+# placer (signal 11 in its group placement)
+proc row_floor {value} { return [expr {$::core_y0 + $::row_height * floor(($value - $::core_y0) / $::row_height + 1e-6)}] }
+proc row_ceil {value} { return [expr {$::core_y0 + $::row_height * ceil(($value - $::core_y0) / $::row_height - 1e-6)}] }
+proc site_floor {value} { return [expr {$::core_x0 + $::site_width * floor(($value - $::core_x0) / $::site_width + 1e-6)}] }
 set bank_x [expr {$core_x1 - $bank_east_gap - $bank_width}]
 set y [expr {$core_y1 - $macro_halo - $bank_height}]
 set sizing [open $reports/floorplan_channels.txt w]
-puts $sizing [format "%-6s %-8s %10s %10s %10s %10s %9s %9s %8s" bank lanes "lanes um2" "captures" "tree" "grown" "height" "width" density]
+puts $sizing [format "%-6s %-8s %10s %10s %10s %10s %8s %8s %9s %8s" bank lanes "lanes um2" "captures" "tree" "grown" \
+  "band" "rows" "width" density]
 set channels {}
 set bank 0
 foreach inst [flow_find_insts {*u_tip_bank*}] {
@@ -97,24 +107,24 @@ foreach inst [flow_find_insts {*u_tip_bank*}] {
   set lanes_only $area
   set captures [capture_area $inst]
   set tree [expr {$reduce_area / 4}]
-  set area [expr {$lanes_only + $captures + $tree}]
-  set grown [expr {$area * $lane_growth}]
-  set top [expr {[lindex $box 1] - $macro_halo}]
+  set grown [expr {$lanes_only * $lane_growth}]
+  set band_top [row_floor [expr {[lindex $box 1] - $macro_halo}]]
+  set top [expr {$band_top - $lane_band_rows * $row_height}]
   set halos [expr {($bank < 3 ? 2 : 1) * $macro_halo}]
-  set height $bank_channel
-  set west [expr {$core_x1 - max($grown / $lane_density_limit / ($height - $halos), $bank_width + $bank_east_gap)}]
+  set bottom [row_ceil [expr {[lindex $box 1] - $bank_channel + ($bank < 3 ? $macro_halo : 0)}]]
+  set west [site_floor [expr {$core_x1 - max($grown / $lane_density_limit / ($top - $bottom), $bank_width + $bank_east_gap)}]]
   if {$top > $north_west_bottom && $west < $north_west_east} {
-    set west $north_west_east
-    set height [expr {max($height, $grown / $lane_density_limit / ($core_x1 - $west) + $halos)}]
+    set west [expr {$north_west_east + $site_width}]
+    set west [expr {$core_x0 + $site_width * ceil(($west - $core_x0) / $site_width)}]
+    set bottom [row_floor [expr {$top - $grown / $lane_density_limit / ($core_x1 - $west)}]]
   }
-  set west [snap $west $site_width $core_x0]
-  set bottom [expr {$top - $height + $halos}]
+  set height [expr {[lindex $box 1] - $bottom + ($bank < 3 ? $macro_halo : 0)}]
   set density [expr {$grown / (($core_x1 - $west) * ($top - $bottom))}]
-  puts $sizing [format "%-6d %-8s %10.0f %10.0f %10.0f %10.0f %9.1f %9.1f %7.1f%%" $bank [join $members ,] $lanes_only \
-    $captures $tree $grown $height \
+  puts $sizing [format "%-6d %-8s %10.0f %10.0f %10.0f %10.0f %8d %8d %9.2f %7.1f%%" $bank [join $members ,] $lanes_only \
+    $captures $tree $grown $lane_band_rows [expr {round(($top - $bottom) / $row_height)}] \
     [expr {$core_x1 - $west}] [expr {100 * $density}]]
   lappend channels [list $members $west $bottom $core_x1 $top]
-  set y [expr {[lindex $box 1] - $height - $bank_height}]
+  set y [expr {[lindex $box 1] - max($height, $bank_channel) - $bank_height}]
   incr bank
 }
 set stack_bottom [expr {$y + $bank_height}]
