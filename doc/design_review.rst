@@ -204,9 +204,10 @@ the RTL at LANES 4 in release-1's bench check (16 of 16 items).
      - serious
      - The derivative's ECO stage (``flow/nalanda_cpl_l8/eco.tcl``) puts an
        ``sg13g2_antennanp`` on every input beside its pin and a buffer at the
-       driver of each net with a pin inside the slew margin by extraction,
-       pin by pin at both corners, before release 1.0's repair and ahead of
-       the final stage.
+       driver of each net whose driver pin is inside the slew margin by
+       extraction, or beside the loads inside it where only they are, pin by
+       pin at both corners, before release 1.0's repair and ahead of the
+       final stage.
      - ``make l8-eco-check`` (``scripts/eco_check.tcl`` items ``diodes``,
        ``max_slew`` and ``max_capacitance`` on ``build/l8``); ``make
        l8-handoff``: the derivative's views against one another and the
@@ -216,11 +217,14 @@ the RTL at LANES 4 in release-1's bench check (16 of 16 items).
        scan flops, grown by 15%) end above 65% after the clock tree, once the
        bank's read captures and the tree's first stage are placed there too.
      - moderate
-     - Each channel's area counts the lane pair, the registers outside the
-       lanes that capture the bank's outputs and a quarter of the reduction
-       tree, grown by 15%: 113,199 um2 and 1,451 um wide at 65%
-       (``flow/nalanda_cpl_l8/floorplan.tcl``, report
-       ``floorplan_channels.txt``).
+     - The bank's read captures get a band of four rows under the bank, and
+       the lane pair a region below it that placement keeps to the pair
+       alone, sized from the pair grown by 15% at 65% over whole rows
+       (96,387 um2, 27 rows, 1,452.96 um wide; ``flow/nalanda_cpl_l8/
+       floorplan.tcl``, report ``floorplan_channels.txt``). The reduction
+       tree's first stage is placed outside the regions. The regions are taken
+       out after placement, so the tree's and repairs' buffers can join the
+       lanes; the density check then counts them.
      - ``make l8-floorplan-checks``: ``scripts/check_floorplan.tcl`` on the
        floorplan, the placement, the clock tree and the final database of
        ``build/l8``, failing a channel above 65%

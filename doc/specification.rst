@@ -727,12 +727,19 @@ scan flops; with the macros' 680,220 um2 the core at 47% is 3,446,066 um2.
 The outline is fixed in ``flow/nalanda_cpl_l8/outline_frozen.tcl`` and stays
 for later netlists; the floorplan check compares the core and die with it.
 
-Lane channels. Each tip bank has a channel under it that holds its lane pair at
-65% density or less. Its area counts every cell to be placed in it: the two
-lanes with scan flops, the registers outside the lanes that capture the bank's
-outputs, and a quarter of the reduction tree, all grown by 15% for the clock
-tree and repair. The channel is 160 um tall between the banks (120 um of rows
-inside the halos) and extends west until its rows hold that area at 65%.
+Lane channels. Each tip bank has a channel under it, 160 um tall between the
+banks, that holds its lane pair. Its top rows, a band of four rows (15.12 um)
+under the bank's halo, take the registers that capture the bank's outputs
+beside their pins and the cells that legalization moves out of the lane
+region. Below the band, the lane region holds the pair: global placement and
+its legalization keep the pair's flops and the gates that feed them alone
+inside it, and no other cell. The region's area is the pair's cells with scan
+flops grown by 15% for the clock tree and repair, at 65% density over whole
+rows; it extends west until its rows hold that area. Its edges lie on rows and
+sites. Once the placement is saved the regions are taken out of the database,
+so the clock tree's and the repairs' buffers legalize beside the lanes; the
+lanes keep their places. The reduction tree's first stage merges four lanes
+from two channels and is placed freely.
 
 .. list-table::
    :header-rows: 1
@@ -740,28 +747,32 @@ inside the halos) and extends west until its rows hold that area at 65%.
    * - Bank
      - Lanes
      - Lanes (um2)
-     - Captures (um2)
-     - Tree share (um2)
      - Grown (um2)
+     - Band (rows)
+     - Region (rows)
      - Width (um)
    * - 0 to 2
      - 2k, 2k+1
      - 83,814
-     - 4,064
-     - 10,555
-     - 113,199
-     - 1,451.0
+     - 96,387
+     - 4
+     - 27 (102.06 um)
+     - 1,452.96
    * - 3
      - 6, 7
      - 83,814
-     - 4,064
-     - 10,555
-     - 113,199
-     - 1,244.2
+     - 96,387
+     - 4
+     - 32 (120.96 um)
+     - 1,225.92
 
-Bank 3's channel lies on the south halo of its bank alone, so it needs less
-width. Channel density is measured at the floorplan, the placement, after the
-clock tree and on the final database (``make l8-floorplan-checks``).
+The bank's read captures (4,064 um2 with scan flops) lie in the band and a
+quarter of the reduction tree (10,555 um2) outside the channels. Bank 3's
+channel lies on the south halo of its bank alone, so its region has more rows
+and needs less width. Each region's density is measured at the floorplan, the
+placement, after the clock tree and on the final database (``make
+l8-floorplan-checks``), counting every cell inside it, and must stay at 65% or
+less.
 
 RTL freeze. The derivative's RTL is frozen at the files that
 ``design_l8.json`` lists, as they stand since commit ``1a57537``: release

@@ -243,8 +243,8 @@ connections), the floorplan and scan target check with its bad cases, and
 `CI_L8_THREADS` (4) and `CI_L8_BENCH_THREADS` (3) threads, it runs the same
 for the eight-lane derivative (`make ci-l8`): `signoff run
 signoff/nalanda_cpl_l8.toml --only lock,design,bench,coverage,mutants`, its
-flow through placement with the flow's checks and the floorplan check, and
-its `--early` run. At commit `8d03f92` it passed in 989 s in a clean clone
+RTL freeze check, its flow through placement with the flow's checks and the
+floorplan check, and its `--early` run. At commit `8d03f92` it passed in 989 s in a clean clone
 with an empty HOME on 2, 1 and 1 threads, beside a 12-thread flow run. It took 674 s at four threads
 alone (commit `f03fe7d`), 26 minutes beside an eight-thread flow run (commit
 `f79abfb`), about 13 minutes alone on another machine of the same kind
@@ -318,6 +318,7 @@ do:
                             # extra cases, the floorplan check at four stages, eco_check.tcl
     make l8-handoff         # views in build/l8_handoff, checked and accepted with 480 um west wires
     make l8-bench           # the command's bench, coverage and mutants at eight lanes
+    make l8-freeze-check    # the derivative's RTL against its freeze manifest
 
 Stages, each restarting from the previous stage's saved database and redone
 only when the content of its inputs changes:
@@ -354,6 +355,7 @@ The project's own scripts cover what the command does not measure:
 | `scripts/port_targets.tcl` | utilization and outline, clock skew and insertion delay at the port registers, pin sides and order |
 | `scripts/passthrough_latency.py` | flops on every west-to-east path of the netlist |
 | `scripts/check_floorplan.tcl` | placed design against the floorplan and scan targets, in CI; for the derivative also after the clock tree and on the final database, with each channel's density |
+| `scripts/rtl_freeze.py` | the derivative's RTL files against the SHA-256 sums of its freeze (`flow/nalanda_cpl_l8/rtl_freeze.sha256`), in CI |
 | `scripts/extra_cases.py` | the RTL bench on case files beyond the command's twelve bench runs (`extreme_sum_parity`), for both lane counts |
 | `scripts/handoff_check.py` | hand-off views present, their pins, directions and outline alike, antenna values on the abstract's pins (for release 1.1 a diode's diffusion on every input), Liberty corners distinct and supplies as pg pins, both modes' clocks, the SHA-256 sums |
 | `scripts/handoff_read.tcl` | the abstract and the four Liberty views read back into OpenROAD without a warning |
