@@ -193,7 +193,8 @@ the RTL at LANES 4 in release-1's bench check (16 of 16 items).
        (specification, "Eight-lane derivative").
      - goal ``bench_search_cycles`` at most 2,500 in
        ``signoff/nalanda_cpl_l8.limits.toml``: 2,489 cycles with 512 tips and
-       16 passes in run l8-bench (``make l8-bench``); the bound derived in the
+       16 passes in run l8-bench (``make l8-bench``) and in run l8-pass1's
+       whole sign-off (goals, 9 of 9 items); the bound derived in the
        specification; placed slow-corner slack of the tree's first stage
        (``u_search.u_reduce.low_part`` endpoints, +0.99 ns in run l8-trial)
    * - L8-2
@@ -211,7 +212,9 @@ the RTL at LANES 4 in release-1's bench check (16 of 16 items).
      - ``make l8-eco-check`` (``scripts/eco_check.tcl`` items ``diodes``,
        ``max_slew`` and ``max_capacitance`` on ``build/l8``); ``make
        l8-handoff``: the derivative's views against one another and the
-       acceptance with 480 um west wires
+       acceptance with 480 um west wires. Run l8-pass1: diodes and the
+       acceptance pass; ``max_slew`` (9 pins) and ``max_capacitance`` (2
+       pins) fail on nets of the ECO's third pass, listed in ``tb/pending``
    * - L8-3
      - Channels sized from the lanes alone (about 84,000 um2 for a pair with
        scan flops, grown by 15%) end above 65% after the clock tree, once the
@@ -227,7 +230,9 @@ the RTL at LANES 4 in release-1's bench check (16 of 16 items).
        lanes; the density check then counts them.
      - ``make l8-floorplan-checks``: ``scripts/check_floorplan.tcl`` on the
        floorplan, the placement, the clock tree and the final database of
-       ``build/l8``, failing a channel above 65%
+       ``build/l8``, failing a channel above 65%. Run l8-pass1: every pair's
+       354 flops in its region, densities at most 58.8% placed, 63.0% after
+       the tree and 63.8% routed
    * - L8-4
      - A cell limit raised to twice the eight-lane trial (144,786) leaves a
        design 75% larger unflagged and moves a requirement to fit the design.
@@ -235,5 +240,7 @@ the RTL at LANES 4 in release-1's bench check (16 of 16 items).
      - The limit stays the specification's 64,000; the command holds the
        synthesized count to 1.5 times it (96,000).
      - the command's ``size`` check in the derivative's whole sign-off run
-       (run l8-pass1), on 73,451 cells after synthesis
+       (run l8-pass1): 63,269 cells, buffers and ties aside, against at most
+       96,000, 64,000 planned; 73,451 cells after synthesis in the flow's
+       count
 

@@ -180,6 +180,18 @@ extraction. Records are in this folder.
      - 0
      - not routed
      - 939,431 after synthesis (scan flops, no ABC buffers)
+   * - l8-pass1
+     - 30f3313
+     - 8
+     - the derivative's first full pass: GDS in ``build/l8`` with lane
+       regions, three ECO passes; whole sign-off SIGNOFF FAIL (clocks,
+       electrical), own checks and hand-off views
+     - +0.166 (sign-off); +0.039 placed (flow)
+     - 0
+     - +0.108 (sign-off)
+     - 0
+     - 0 (862 rules), LVS passes; 0 router violations, 0 antenna nets
+     - 1,101,510 final
 
 ``signoff.csv`` holds the main figures of release 1.1 (``nalanda_cpl_eco``),
 written by ``signoff run --record`` on eco-5's database before the release
@@ -203,4 +215,8 @@ Records: ``trial.rst`` (rows trial-8 and trial-4), ``route.rst`` (route-4),
 ``route5.rst`` (route-5), ``route6.rst`` (route-6), ``route7.rst`` (route-7),
 ``route8.rst`` (route-8), ``route9.rst`` (route-9), ``route11.rst``
 (route-11), ``release1.rst`` (release-1), ``eco1.rst`` (eco-1 to eco-5),
-``release11.rst`` (release-1.1).
+``release11.rst`` (release-1.1), ``l8_trial.rst`` (l8-trial, with the
+derivative's bench and early runs l8-bench and l8-early) and ``l8_pass1.rst``
+(l8-pass1). ``signoff.csv`` also holds the derivative's figures
+(``nalanda_cpl_l8``), written by run l8-pass1's whole sign-off with
+``--record``.

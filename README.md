@@ -143,6 +143,50 @@ byte, and GDS and SPEF that differ only there).
 | `nalanda_cpl_shift_slow.top.sdc` | top constraints for that view | `3cccaaca7c23084d4b9e61377f77dcb158992fcb59450450b2300d835038940a` |
 | `pin_order.txt` | pin order | `32a58f5571a42b3c7ccaaf51c6c5e5c2120436999a8fff5fdd58fe5ec9f97956` |
 
+## Eight-lane derivative
+
+The derivative is the same block at `LANES` = 8 (`design_l8.json`,
+`rtl/cpl_pkg_l8.sv`), hardened beside release 1.1 in `build/l8` on an outline
+of its own, with its own sign-off configuration `signoff/nalanda_cpl_l8.toml`.
+It is not signed off. Its first full pass, run l8-pass1 at commit `30f3313`
+(`runs/l8_pass1.rst`), went from synthesis to GDS and through one whole
+`signoff run signoff/nalanda_cpl_l8.toml`, which gave SIGNOFF FAIL with 27 checks passed and `clocks` and
+`electrical` failed; its
+misses stand in `tb/pending`, each with its figure. Its RTL is frozen at the
+files of `design_l8.json` as of commit `1a57537` (`make l8-freeze-check`),
+and its outline is fixed in the specification (section "Eight-lane
+derivative"):
+
+| | Width (um) | Height (um) | Area (um2) |
+|---|---|---|---|
+| core | 2,348.16 | 1,466.64 | 3,443,905 |
+| die | 2,368.32 | 1,489.32 | 3,527,186 |
+
+Figures of run l8-pass1 (commit `30f3313`); the bench figures are also those
+of run l8-bench (`runs/l8_trial.rst`):
+
+| Target | Limit | Measured |
+|---|---|---|
+| search of 512 tips, 16 passes | at most 2,500 cycles | 2,489 cycles (bench, sign-off) |
+| placed setup, slow corner, flow's timing | within about 5% of 8.695 ns (no worse than -0.43 ns) | +0.039 ns, TNS 0 |
+| setup and hold (sign-off) | met in both modes at every corner | met: setup +0.166 ns (`rpt_ready` to `u_report.tip_level[1]_reg`), hold +0.108 ns, both modes, every corner |
+| lane pairs in their channels | pair 2k, 2k+1 under bank k, at most 65% | all 354 flops of each pair in its region; density 54.2% to 58.8% placed, 58.5% to 63.0% after the tree, 59.0% to 63.8% routed |
+| slew and capacitance | Liberty and SDC limits, 10% free (own) | missed: 9 pins over the slew limit at the slow corner (worst 2.558 ns against 1.5) and one over the capacitance limit (401.9 fF against 300), on nets of the ECO's third pass |
+| clock skew at the port registers | 0.5 ns from the mean (sign-off); 0.30 ns and 3.0 ns insertion (own) | missed: `u_report.tip_level[1]_reg` 0.664 ns from the mean (sign-off); report input 0.578 ns skew and 3.364 ns insertion, report outputs 3.003 ns insertion, slow corner (own) |
+| antennas, input diodes | a diode on every input; 480 um top wires accepted | 50 diodes, the farthest 30.1 um from its pin; the acceptance top with 480 um west wires passed |
+| size | 64,000 cells (the command's bar 96,000) | 73,451 after synthesis, 79,906 in the final database |
+| cell area, utilization | 47% at the floorplan | 47.0% at the floorplan, 51.7% routed |
+
+What stands open for the derivative, besides the misses above: the ECO's
+third pass changes the database and its routes are judged only by the
+sign-off (release 1.1's ECO repeats until a pass changes nothing); a slew
+buffer beside the loads leaves a long wire on the buffer's input, so
+`net22350` took one in each pass; the command's mutant sample leaves
+survivors 7, 30 and 94 (30 is killed by the own check `extra-cases`, which
+the command's design check, at most twelve bench runs, keeps out of its
+bench). The derivative's `make l8-handoff` wrote its views to
+`build/l8_handoff`, and their checks and the acceptance passed.
+
 ## RTL freeze
 
 The RTL was frozen at commit `667ad69`, which registers each lane's tip word on
