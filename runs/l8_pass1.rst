@@ -14,12 +14,13 @@ What changed since the trial
 ----------------------------
 
 The trial (``l8_trial.rst``) placed the lanes without regions, and the
-placer put lanes 1 and 3 in channel 0 and lanes 0 and 2 in channel 1. Two
-region attempts in scratch placements showed why release 1.x's optional lane
-regions had failed:
+placer put lanes 1 and 3 in channel 0 and lanes 0 and 2 in channel 1.
+Scratch placements from the same floorplan, with release 1.x's optional lane
+regions (``place_lane_regions``), showed why those regions had failed:
 
 - a region whose edges lie between rows stops the detailed placer (signal 11
-  in its group placement), with the region inclusive or exclusive;
+  in its group placement), with the region inclusive (in the trial's
+  session) or exclusive;
 - with the edges on rows, the legalizer keeps every cell outside a group out
   of the region, and the channels stack under the banks with no other rows
   beside them, so it left 265 cells unplaced (DPL-0036): the bank's read
@@ -31,9 +32,10 @@ regions had failed:
 So each channel is now a band of four rows under the bank and a lane region
 below it, sized from the pair alone (``floorplan_channels.txt``), and
 ``flow/nalanda_cpl_l8/place.tcl`` takes the regions out of the database once
-the placement is saved. The ECO stage's slew buffer goes beside the loads
-where only loads are inside the margin (a buffer at the driver had left tip
-bank 3's ``A_DIN[3]`` at 0.694 ns against 0.6 in the earlier ECO attempts).
+the placement is saved. The ECO stage's slew buffer goes beside the driver
+where the driver's pin is inside the margin and beside the loads where only
+they are (a buffer at the driver had left tip bank 3's ``A_DIN[3]`` at 0.694
+ns against 0.6 in the earlier ECO attempts).
 
 .. code-block:: text
 
@@ -92,10 +94,13 @@ the previous one's routed database and its own extraction:
    2     +0.220            +0.087            2          0       6            0 (+1)       28
    3     +0.215            +0.101           12          0       3            0            13
 
-Rounds: pass 1 took five, with 34 and 6 antenna diodes; pass 2 three, with
-5; pass 3 one. Each pass ended with no router marker that the rounds route
-(134 spacings between clock nets that the ECO left alone and the rails are
-held, as in release 1.1), no antenna net and no unrouted net. Pass 3's
+Rounds: pass 1 took all five, with 34 and 6 antenna diodes, and ended with 3
+router markers that the rounds route, which pass 2's first round cleared;
+pass 2 took three, with 5 diodes, and pass 3 one. Passes 2 and 3 ended with
+no such marker (134 spacings between clock nets that the ECO left alone and
+the rails are held, as in release 1.1), no antenna net and no unrouted net;
+after each diode round the router marked 3 spacings, which the next round
+cleared. Pass 3's
 changes, among them the buffers that its ``repair_design`` added for fanout,
 are judged only by the sign-off. Final stage: 79,906 cells (1,101,510 um2)
 and 168,467 fillers, slow setup +0.214 ns, fast hold +0.101 ns by the flow's
