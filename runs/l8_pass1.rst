@@ -215,9 +215,13 @@ Not checked, or checked only in part:
   ``extra-cases`` kills it but cannot join the command's bench (at most
   twelve runs).
 - Release 1.x was not signed off again in this session. Its stage inputs
-  are those of its release commit: ``git diff b42eb14`` changes no file that
-  a release 1.x stage reads (the Makefile's stage rules give the same file
-  lists and settings for it).
+  are those of its release commit: ``make final NUM_THREADS=8`` and ``make
+  eco-final`` at ``22f6a23`` rebuilt release 1.0's database and release
+  1.1's ECO from an empty build folder (19:21 to 21:50 UTC), each stage's
+  stamp equalled the one that ``b42eb14``'s Makefile computes on the same
+  files, and ``make handoff-views`` gave all 16 sums of release 1.1's views
+  in the README and 13 of release 1.0's 16 (its GDS and SPEF carry their
+  write time).
 - This pass was not repeated, so it is not shown that its figures repeat. A
   run at 12 threads without regions, stopped in its ECO when the regions came
   in, gave the trial's figures again up to detailed route (+0.964 ns placed,

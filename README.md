@@ -31,7 +31,13 @@ The eight-lane derivative (`LANES` = 8, `signoff/nalanda_cpl_l8.toml`) is not
 signed off: its first whole pass is recorded with every miss in `tb/pending`,
 and its RTL and outline are frozen (section "Eight-lane derivative" below).
 Release 1.x's stage inputs are those of its release commit, so `make`
-rebuilds release 1.0's database and release 1.1's ECO unchanged.
+rebuilds release 1.0's database and release 1.1's ECO unchanged: on
+2026-12-25 at commit `22f6a23`, `make final NUM_THREADS=8` and `make
+eco-final` rebuilt them from an empty build folder, every stage's stamp
+equalled the one that the release commit's Makefile computes on the same
+files, and `make handoff-views` gave all 16 sums of release 1.1's views below
+(GDS and SPEF included) and 13 of release 1.0's 16 (its GDS and SPEF carry
+their write time).
 
 ## Release 1.1
 
