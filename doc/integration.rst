@@ -36,6 +36,7 @@ hide hold misses at the top.
        uses
    * - ``nalanda_cpl_func_slow.lib``, ``nalanda_cpl_func_fast.lib``
      - timing models in ``func`` mode at 1.08 V, 125 C and at 1.32 V, -40 C
+       (the SRAM macros with the kit's 1.32 V, -55 C views)
    * - ``nalanda_cpl_shift_slow.lib``, ``nalanda_cpl_shift_fast.lib``
      - timing models in ``shift`` mode at the same two corners
    * - ``nalanda_cpl_<mode>_<corner>.top.sdc``

@@ -376,6 +376,10 @@ Meeting requests
    * - configuration
      - ``ring_update`` against a busy handshake
      - refused, ``update_refused`` set in the captured status
+   * - configuration
+     - ``ring_update`` while the core is in reset
+     - accepted when the handshake is idle; the core loads it once its reset
+       has ended
    * - report
      - ``rpt_ready`` low
      - the word holds; the search of the next frame is not affected, but its

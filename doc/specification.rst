@@ -92,7 +92,9 @@ If row ``y_max`` has fewer pairs, the window ends with the ``west_sol`` that
 ends that row. The window must end inside the frame, so ``y_max`` must be less
 than the number of rows. A ``west_sof`` that ends row ``y_max`` before the pair
 ``x_max / 2`` ends the window, and the frame that it starts is early (see
-Invalid and dropped frames).
+Invalid and dropped frames). A row ``y_max`` shorter than ``L0`` is a format
+fault and ends no window; the rules above apply to a row ``y_max`` of ``L0``
+pairs.
 
 Labeling
 ~~~~~~~~
@@ -188,7 +190,8 @@ format fault the tip flags stay as computed and ``east_label`` is 0 from the
 faulting pair on. A frame dropped later (``drop_open`` on the interrupted
 frame, ``drop_busy``) carries its labels, since the drop is decided after its
 pairs have left. While the core is unconfigured
-the tip flags are 0. In cycles without ``east_valid``, ``east_height``,
+the tip flags are 0. Pairs accepted before the first ``west_sof`` after a core
+reset carry no tip flags and label 0. In cycles without ``east_valid``, ``east_height``,
 ``east_tip``, ``east_label``, ``east_sof`` and ``east_sol`` are 0.
 
 Extraction
@@ -410,6 +413,9 @@ both ends a short row and opens no valid window, ``drop_length`` is counted
 and not ``drop_open``. A frame that starts unconfigured is counted under
 ``drop_unconfigured`` and not ``drop_early``. The interrupted frame and the new
 frame are counted separately, also when both are found at one ``west_sof``.
+A frame dropped at its ``west_sof`` or stopped by a format fault has no window
+end and is checked no further, so it sets no other bit and counts for neither
+``G_min`` nor ``W_min``.
 
 Frame timing limits
 ~~~~~~~~~~~~~~~~~~~
@@ -425,8 +431,8 @@ apply to both legal values of ``LANES``.
      - Derivation
    * - merge drain after the window end
      - 976
-     - 16 queued events with finds of moderate depth; a longer drain makes the
-       next frame early
+     - 16 queued events whose finds walk at most 17 links, three cycles a
+       link; a longer drain makes the next frame early
    * - extraction
      - ``2 n + 48`` for ``n`` labels, 1,072 at most
      - two cycles a non-root, one a root, pipeline
@@ -438,17 +444,25 @@ apply to both legal values of ``LANES``.
      - 16 passes of ``512 / LANES + 80`` cycles and up to 196 cycles to choose
        the start triangle
    * - report with ``rpt_ready`` held high
-     - ``2 + 2 T + 16`` for ``T`` tips, 1,042 at most (``2 + 2 T + 5``
-       as built)
-     - one word a cycle
+     - 2 for no tips, ``2 + 2 T + 5 + floor((T - 1) / 4)`` for ``T`` tips,
+       1,158 at most
+     - four tips in nine cycles: the report fetches at most four tips ahead,
+       and a tip takes nine cycles from its fetch to its lift
    * - ``W_min``, window end to window end, ``LANES`` = 8
      - 5,400
-     - drain, extraction, search and report, rounded up
+     - the longest frame that the bounds allow, about 496 tips and 16 merged
+       labels with a full drain: 976 + 576 + 2,468 + 1,122 = 5,142
    * - ``W_min``, window end to window end, ``LANES`` = 4
      - 6,424
-     - as above
+     - the same frame, 976 + 576 + 3,460 + 1,122 = 6,134
 
-Frames that keep both limits are never dropped while ``rpt_ready`` is high.
+The four bounds cannot meet in one frame: 512 tips need 512 roots, so
+extraction then takes 560 cycles and the drain is empty. The ``W_min`` sums
+are drain, extraction, search and report, with the search of ``T`` tips taken
+as ``16 (T / LANES + 80) + 196`` cycles.
+
+Frames that keep both limits are never dropped while ``rpt_ready`` is high,
+after a frame whose drain kept its bound.
 
 Configuration ring
 ------------------
@@ -464,7 +478,9 @@ copies the status snapshot into bits 128 to 110 of the ring. If the handshake to
 the core is idle, the update also copies bits 109 to 0 into the holding
 registers, sets the ring's written flag and starts a transfer. If the handshake
 is busy, the holding registers keep their value and the captured
-``update_refused`` bit is 1, and the host must repeat the update. A cycle with
+``update_refused`` bit is 1, and the host must repeat the update. An update
+while the core is in reset is accepted when the handshake is idle, and the
+core loads it once its reset has ended. A cycle with
 both ``ring_shift`` and ``ring_update`` high shifts and makes no update.
 
 A transfer is a four-phase handshake: the ring raises its request, the core
@@ -487,7 +503,8 @@ Resets
 
 Each domain's reset is asserted asynchronously and released through a
 two-stage reset synchronizer in its own domain. Both clocks must run while a
-reset is asserted. While ``test_mode`` is high the synchronizers are bypassed.
+reset is asserted. ``ring_clk`` may stop while neither reset is asserted; the
+status snapshot is then not refreshed. While ``test_mode`` is high the synchronizers are bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -551,10 +568,12 @@ Clocking and modes
      - 25 MHz (40 ns)
      - configuration ring
 
-The clocks are asynchronous. In ``func`` mode ``test_mode`` and ``scan_en`` are
+The clocks are asynchronous, and the rules of ``func`` mode hold only at the
+rated frequencies. In ``func`` mode ``test_mode`` and ``scan_en`` are
 low. In ``shift`` mode both are high. Timing uses 0.26 ns setup and 0.05 ns
 hold uncertainty on every clock in both modes, with 5% derates early and late,
-at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C).
+at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C; the
+SRAM macros with the kit's 1.32 V, -55 C views).
 
 The port registers are those that take a west or report input, or drive an
 east or report output, through logic alone. The clock reaches them at most
