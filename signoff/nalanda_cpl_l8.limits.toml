@@ -104,4 +104,9 @@ min = 16
 figure = "bench_search_cycles"
 max = 2500
 
-# the outline, 47% utilization at 1.6:1 with the long axis west to east, joins at this design's RTL freeze
+# outline frozen at RTL freeze: die 2,368.32 x 1,489.32 um around a core of
+# 2,348.16 x 1,466.64 um, 47% utilization at 1.6:1, long axis west to east
+[[goal]]
+figure = "die_area_um2"
+min = 3527181
+max = 3527191
