@@ -214,7 +214,10 @@ the RTL at LANES 4 in release-1's bench check (16 of 16 items).
        l8-handoff``: the derivative's views against one another and the
        acceptance with 480 um west wires. Run l8-pass1: diodes and the
        acceptance pass; ``max_slew`` (9 pins) and ``max_capacitance`` (2
-       pins) fail on nets of the ECO's third pass, listed in ``tb/pending``
+       pins) fail on nets of the ECO's third pass. Run l8-repeat:
+       ``max_slew``, ``max_capacitance`` and the acceptance pass; ``diodes``
+       fails on ``ring_shift``, whose only diode is one of antenna repair's,
+       680 um from the pin, listed in ``tb/pending``
    * - L8-3
      - Channels sized from the lanes alone (about 84,000 um2 for a pair with
        scan flops, grown by 15%) end above 65% after the clock tree, once the
@@ -232,7 +235,9 @@ the RTL at LANES 4 in release-1's bench check (16 of 16 items).
        floorplan, the placement, the clock tree and the final database of
        ``build/l8``, failing a channel above 65%. Run l8-pass1: every pair's
        354 flops in its region, densities at most 58.8% placed, 63.0% after
-       the tree and 63.8% routed
+       the tree and 63.8% routed. Run l8-repeat: the same up to the tree,
+       at most 63.7% routed, with 353 of lanes 0 and 1's 354 flops in their
+       region
    * - L8-4
      - A cell limit raised to twice the eight-lane trial (144,786) leaves a
        design 75% larger unflagged and moves a requirement to fit the design.

@@ -798,7 +798,8 @@ RTL freeze. The derivative's RTL is frozen at the files that
 1.x's sources unchanged and ``rtl/cpl_pkg_l8.sv`` with ``LANES`` = 8. The
 outline above (core 2,348.16 x 1,466.64 um, die 2,368.32 x 1,489.32 um,
 3,527,186 um2) is derived from that RTL's netlist and stands as the
-derivative's die-area goal. ``flow/nalanda_cpl_l8/rtl_freeze.sha256``, written
+derivative's die-area goal, held by its sign-off as the locked goal
+``die_area_um2``, 3,527,181 to 3,527,191 um2. ``flow/nalanda_cpl_l8/rtl_freeze.sha256``, written
 by ``scripts/rtl_freeze.py``, holds each file's SHA-256; ``make
 l8-freeze-check`` fails on a changed, missing or added file (in CI and in the
 derivative's own checks), and fails on

@@ -192,6 +192,19 @@ extraction. Records are in this folder.
      - 0
      - 0 (862 rules), LVS passes; 0 router violations, 0 antenna nets
      - 1,101,510 final
+   * - l8-repeat
+     - d69821f
+     - 8
+     - l8-pass1's stage inputs built again on another machine: placement and
+       tree repeated, routes did not; two ECO passes changed it; whole
+       sign-off at e566174 SIGNOFF OPEN (clocks), die-area goal met; own checks
+       and hand-off views
+     - +0.156 (sign-off); +0.039 placed (flow)
+     - 0
+     - +0.104 (sign-off)
+     - 0
+     - 0 (862 rules), LVS passes; 0 router violations, 0 antenna nets
+     - 1,101,168 final
 
 ``signoff.csv`` holds the main figures of release 1.1 (``nalanda_cpl_eco``),
 written by ``signoff run --record`` on eco-5's database before the release
@@ -216,7 +229,8 @@ Records: ``trial.rst`` (rows trial-8 and trial-4), ``route.rst`` (route-4),
 ``route8.rst`` (route-8), ``route9.rst`` (route-9), ``route11.rst``
 (route-11), ``release1.rst`` (release-1), ``eco1.rst`` (eco-1 to eco-5),
 ``release11.rst`` (release-1.1), ``l8_trial.rst`` (l8-trial, with the
-derivative's bench and early runs l8-bench and l8-early) and ``l8_pass1.rst``
-(l8-pass1). ``signoff.csv`` also holds the derivative's figures
-(``nalanda_cpl_l8``), written by run l8-pass1's whole sign-off with
-``--record``.
+derivative's bench and early runs l8-bench and l8-early), ``l8_pass1.rst``
+(l8-pass1) and ``l8_repeat.rst`` (l8-repeat). ``signoff.csv`` also holds the
+derivative's figures (``nalanda_cpl_l8``), written by run l8-repeat's second
+whole sign-off with ``--record``; run l8-pass1's are the file's rows at
+commit ``aab1879``.

@@ -28,8 +28,9 @@ buildable and signed off beside it: `make` rebuilds its database unchanged
 and the ECO runs on a copy.
 
 The eight-lane derivative (`LANES` = 8, `signoff/nalanda_cpl_l8.toml`) is not
-signed off: its first whole pass is recorded with every miss in `tb/pending`,
-and its RTL and outline are frozen (section "Eight-lane derivative" below).
+signed off: its whole pass is recorded with every miss in `tb/pending`,
+and its RTL and outline are frozen, the outline held by its sign-off as a
+die-area goal (section "Eight-lane derivative" below).
 Release 1.x's stage inputs are those of its release commit, so `make`
 rebuilds release 1.0's database and release 1.1's ECO unchanged: on
 2026-12-25 at commit `22f6a23`, `make final NUM_THREADS=8` and `make
@@ -156,42 +157,50 @@ The derivative is the same block at `LANES` = 8 (`design_l8.json`,
 of its own, with its own sign-off configuration `signoff/nalanda_cpl_l8.toml`.
 It is not signed off. Its first full pass, run l8-pass1 at commit `30f3313`
 (`runs/l8_pass1.rst`), went from synthesis to GDS and through one whole
-`signoff run signoff/nalanda_cpl_l8.toml`, which gave SIGNOFF FAIL with 27 checks passed and `clocks` and
-`electrical` failed; its
-misses stand in `tb/pending`, each with its figure. Its RTL is frozen at the
+`signoff run signoff/nalanda_cpl_l8.toml`. Run l8-repeat
+(`runs/l8_repeat.rst`) built the same stage inputs again from an empty build
+folder on another machine: placement and the clock tree repeated, the routes
+did not. Its whole sign-off at commit `e566174` gave SIGNOFF OPEN, 28 checks passed and `clocks` open on
+the port skew at `u_report.tip_level[1]_reg`; its misses
+stand in `tb/pending`, each with its figure. Its RTL is frozen at the
 files of `design_l8.json` as of commit `1a57537` (`make l8-freeze-check`),
 and its outline is fixed in the specification (section "Eight-lane
-derivative"):
+derivative") and held by its sign-off as the locked goal `die_area_um2`,
+3,527,181 to 3,527,191 um2, which run l8-repeat met (3,527,186 um2):
 
 | | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
 | core | 2,348.16 | 1,466.64 | 3,443,905 |
 | die | 2,368.32 | 1,489.32 | 3,527,186 |
 
-Figures of run l8-pass1 (commit `30f3313`); the bench figures are also those
-of run l8-bench (`runs/l8_trial.rst`):
+Figures of run l8-repeat (stage inputs of `30f3313`, sign-off at
+`e566174`); the bench figures are also those of run l8-bench
+(`runs/l8_trial.rst`):
 
 | Target | Limit | Measured |
 |---|---|---|
 | search of 512 tips, 16 passes | at most 2,500 cycles | 2,489 cycles (bench, sign-off) |
+| die area | 3,527,181 to 3,527,191 um2 (goal) | 3,527,186 um2 (sign-off goals) |
 | placed setup, slow corner, flow's timing | within about 5% of 8.695 ns (no worse than -0.43 ns) | +0.039 ns, TNS 0 |
-| setup and hold (sign-off) | met in both modes at every corner | met: setup +0.166 ns (`rpt_ready` to `u_report.tip_level[1]_reg`), hold +0.108 ns, both modes, every corner |
-| lane pairs in their channels | pair 2k, 2k+1 under bank k, at most 65% | all 354 flops of each pair in its region; density 54.2% to 58.8% placed, 58.5% to 63.0% after the tree, 59.0% to 63.8% routed |
-| slew and capacitance | Liberty and SDC limits, 10% free (own) | missed: 9 pins over the slew limit at the slow corner (worst 2.558 ns against 1.5) and one over the capacitance limit (401.9 fF against 300), on nets of the ECO's third pass |
-| clock skew at the port registers | 0.5 ns from the mean (sign-off); 0.30 ns and 3.0 ns insertion (own) | missed: `u_report.tip_level[1]_reg` 0.664 ns from the mean (sign-off); report input 0.578 ns skew and 3.364 ns insertion, report outputs 3.003 ns insertion, slow corner (own) |
-| antennas, input diodes | a diode on every input; 480 um top wires accepted | 50 diodes, the farthest 30.1 um from its pin; the acceptance top with 480 um west wires passed |
-| size | 64,000 cells (the command's bar 96,000) | 73,451 after synthesis, 79,906 in the final database |
+| setup and hold (sign-off) | met in both modes at every corner | met: setup +0.156 ns, hold +0.104 ns, both modes, every corner |
+| lane pairs in their channels | pair 2k, 2k+1 under bank k, at most 65% | density 54.2% to 58.8% placed, 58.5% to 63.0% after the tree, 59.1% to 63.7% routed; every lane flop in its region up to the tree, 353 of 354 of lanes 0 and 1 routed |
+| slew and capacitance | Liberty and SDC limits, 10% free (own) | met: 10.0% of the slew limit and 29.2% of the capacitance limit free at worst |
+| clock skew at the port registers | 0.5 ns from the mean (sign-off); 0.30 ns and 3.0 ns insertion (own) | missed: `u_report.tip_level[1]_reg` 0.648 ns from the mean (sign-off); report input 0.552 ns skew and 3.348 ns insertion at the slow corner (own); report outputs 2.996 ns |
+| antennas, input diodes | a diode within 40 um of every input; 480 um top wires accepted | missed: 49 of 50 inputs, `ring_shift`'s only diode 680 um from its pin (own); the acceptance top with 480 um west wires passed |
+| size | 64,000 cells (the command's bar 96,000) | 63,269 by the command's count (buffers and ties aside), 73,235 after synthesis, 79,867 in the final database |
 | cell area, utilization | 47% at the floorplan | 47.0% at the floorplan, 51.7% routed |
 
-What stands open for the derivative, besides the misses above: the ECO's
-third pass changes the database and its routes are judged only by the
-sign-off (release 1.1's ECO repeats until a pass changes nothing); a slew
-buffer beside the loads leaves a long wire on the buffer's input, so
-`net22350` took one in each pass; the command's mutant sample leaves
+What stands open for the derivative, besides the misses above: its routes
+do not repeat across machines, so l8-pass1's slew and capacitance misses
+(nets of its ECO's third pass) did not recur in l8-repeat, whose third pass
+changed nothing; the ECO still runs a fixed three passes, where release
+1.1's repeats until a pass changes nothing, and counts any diode on an
+input's net as the input's own; a slew buffer beside the loads leaves a
+long wire on the buffer's input; the command's mutant sample leaves
 survivors 7, 30 and 94 (30 is killed by the own check `extra-cases`, which
 the command's design check, at most twelve bench runs, keeps out of its
 bench). The derivative's `make l8-handoff` wrote its views to
-`build/l8_handoff`, and their checks and the acceptance passed.
+`build/l8_handoff`, and their 67 checks and the acceptance passed.
 
 ## RTL freeze
 
