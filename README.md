@@ -303,8 +303,9 @@ connections), the floorplan and scan target check with its bad cases, and
 for the eight-lane derivative (`make ci-l8`): `signoff run
 signoff/nalanda_cpl_l8.toml --only lock,design,bench,coverage,mutants`, its
 RTL freeze check, its flow through placement with the flow's checks and the
-floorplan check, and its `--early` run. At commit `22f6a23` it passed in
-839 s in a clean clone with an empty HOME on 2, 2 and 1 threads, beside an
+floorplan check, and its `--early` run. At commit `7336dce` it passed in
+849 s in a clean clone with an empty HOME on 4 threads for each part, alone
+on the machine; at `22f6a23`, in 839 s on 2, 2 and 1 threads beside an
 8-thread flow run (989 s at `8d03f92`, before the lane regions). It took 674 s at four threads
 alone (commit `f03fe7d`), 26 minutes beside an eight-thread flow run (commit
 `f79abfb`), about 13 minutes alone on another machine of the same kind
