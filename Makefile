@@ -85,7 +85,7 @@ $(FLOW_DIR)/4_cts.odb: $(STAMPS)/cts
 	$(RUN) 4_cts $(OPENROAD) flow/cts.tcl
 
 $(STAMPS)/groute: FORCE | $(FLOW_DIR)/4_cts.odb
-	@$(STAMP) $@ $(FLOW_DIR)/4_cts.odb flow/groute.tcl $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)"
+	@$(STAMP) $@ $(FLOW_DIR)/4_cts.odb flow/groute.tcl flow/macro_diodes.tcl $(SETUP) $(SDC) -- "$(OPENROAD_VERSION)"
 
 $(FLOW_DIR)/5_groute.odb: $(STAMPS)/groute
 	$(RUN) 5_groute $(OPENROAD) flow/groute.tcl
@@ -236,7 +236,7 @@ ECO_OWN = GATE_NETLIST=$(ECO_DIR)/6_final.v GATE_STITCHED="--flow-report $(FLOW_
   EXTRA_DIR=build/eco_checks/extra_cases
 
 eco-own-checks: $(ECO_DIR)/6_final.gds
-	$(MAKE) --no-print-directory -k $(ECO_OWN) own-checks eco-check eco-check-bad
+	$(MAKE) --no-print-directory -k $(ECO_OWN) own-checks eco-check eco-check-bad eco-antenna-strict
 
 # the eight-lane derivative, in a build folder of its own. Its stages are
 # release 1.0's with its own setup, floorplan and ECO stage (input diodes and
@@ -296,6 +296,7 @@ l8-own-checks:
 	$(MAKE) --no-print-directory -k $(L8_VARS) $(L8_OWN) own-checks || status=1; \
 	$(MAKE) --no-print-directory -k l8-floorplan-checks || status=1; \
 	$(MAKE) --no-print-directory -k l8-eco-check || status=1; \
+	$(MAKE) --no-print-directory -k l8-antenna-strict || status=1; \
 	exit $$status
 
 # the derivative's whole sign-off and own checks
@@ -393,7 +394,7 @@ signoff: final
 	mkdir -p build/logs; \
 	$(MAKE) --no-print-directory eco-final > build/logs/eco_final.log 2>&1 & eco=$$!; \
 	$(call SIGNOFF_RUN,$(DESIGN)) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks antenna-strict || status=1; \
 	if wait $$eco; then \
 	  cat build/logs/eco_final.log; \
 	  $(call SIGNOFF_RUN,$(DESIGN)_eco) || status=1; \
@@ -524,6 +525,39 @@ handoff-refused:
 	echo "the acceptance refuses $(HANDOFF_DIR) as expected"
 
 # verification and continuous integration
+# the kit's antenna rules on a final GDS with a diffusion counted only from
+# the metal that joins it (scripts/antenna_strict.py), with the metal and gates
+# inside the macros: the command's DRC counts a diffusion that only a higher
+# metal joins, and check_antennas sees no macro's own wire. The check is seen
+# to fail on two small layouts and pass on a third (tests/cases/antenna_strict)
+ANTENNA_THREADS ?= 4
+ANTENNA_CASES := build/antenna_strict/cases
+ANTENNA_STRICT = python3 scripts/antenna_strict.py $(1)/6_final.gds $(TOP) build/antenna_strict/$(notdir $(1)) \
+  --def $(1)/6_final.def --threads $(ANTENNA_THREADS)
+
+.PHONY: antenna-strict eco-antenna-strict l8-antenna-strict antenna-strict-cases
+
+antenna-strict: $(FLOW_DIR)/6_final.gds
+	$(call ANTENNA_STRICT,$(FLOW_DIR))
+
+eco-antenna-strict: $(ECO_DIR)/6_final.gds
+	$(call ANTENNA_STRICT,$(ECO_DIR))
+
+l8-antenna-strict:
+	$(MAKE) --no-print-directory $(L8_VARS) antenna-strict
+
+antenna-strict-cases:
+	$(PYTHON_EXE) tests/cases/antenna_strict/make_gds.py $(ANTENNA_CASES)
+	for case in no_diode diode_metal3; do \
+	  if python3 scripts/antenna_strict.py $(ANTENNA_CASES)/$$case.gds antenna_case $(ANTENNA_CASES)/$$case --threads 1 \
+	      > $(ANTENNA_CASES)/$$case.log 2>&1; then \
+	    echo "antenna_strict.py passed $$case.gds, which must fail"; exit 1; fi; \
+	  grep -q '^FAIL antenna_strict: .*Ant.b_Metal2' $(ANTENNA_CASES)/$$case.log || \
+	    { cat $(ANTENNA_CASES)/$$case.log; echo "antenna_strict.py failed $$case.gds without Ant.b_Metal2"; exit 1; }; \
+	  echo "antenna_strict.py fails $$case.gds as expected: $$(grep '^FAIL' $(ANTENNA_CASES)/$$case.log)"; \
+	done
+	python3 scripts/antenna_strict.py $(ANTENNA_CASES)/diode_metal2.gds antenna_case $(ANTENNA_CASES)/diode_metal2 --threads 1
+
 .PHONY: ci model-test bench early
 
 model-test:
@@ -546,7 +580,7 @@ ci:
 	mkdir -p build/logs
 	status=0; \
 	$(MAKE) --no-print-directory ci-l8 NUM_THREADS=$(CI_L8_THREADS) L8_THREADS=$(CI_L8_THREADS) > build/logs/ci_l8.log 2>&1 & l8=$$!; \
-	$(MAKE) --no-print-directory model-test bench ci-flow early || status=1; \
+	$(MAKE) --no-print-directory model-test bench ci-flow early antenna-strict-cases || status=1; \
 	wait $$l8 || { status=1; echo "the derivative's CI checks failed"; }; \
 	echo "--- the derivative's CI checks (build/logs/ci_l8.log)"; cat build/logs/ci_l8.log; \
 	exit $$status

@@ -2,6 +2,8 @@ source flow/common.tcl
 
 set ::clock_tree_built 1
 flow_load $flow_dir/4_cts.odb
+source flow/macro_diodes.tcl
+macro_diodes_insert groute
 
 set_routing_layers -signal $route_layer_signal_min-$route_layer_max -clock $route_layer_signal_min-$route_layer_max
 dict for {layer adjustment} $route_layer_adjustments {
@@ -27,6 +29,11 @@ for {set round 1} {$round <= $repair_groute_rounds} {incr round} {
   estimate_parasitics -global_routing
   flow_report_timing 5_groute_repair_$round
 }
+
+# the repair rounds may split a macro input's net from its diode
+global_route -start_incremental
+macro_diodes_insert groute_repaired
+global_route -end_incremental
 
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_ratio_margin
 check_antennas -report_file $reports/5_groute.antennas.txt
