@@ -135,9 +135,12 @@ proc macro_diodes_insert {stage} {
     set sites [macro_diode_sites [lmap entry $entries {lindex $entry 0}] $near $edge $width $site [flow_micron 3]]
     foreach entry $entries place $sites {
       lassign $entry target iterm
-      set name [string trimright macro_diode_[regsub -all {[^A-Za-z0-9]+} ${inst_name}_[[$iterm getMTerm] getName] _] _]
+      # a pin whose net a repair split from its diode gets another one
+      set base [string trimright macro_diode_[regsub -all {[^A-Za-z0-9]+} ${inst_name}_[[$iterm getMTerm] getName] _] _]
+      set name $base
+      for {set copy 2} {[$block findInst $name] ne "NULL"} {incr copy} { set name ${base}_$copy }
       set diode [odb::dbInst_create $block $diode_master $name]
-      if {$diode eq "NULL"} { utl::error FLW 130 "$stage: $name exists already." }
+      if {$diode eq "NULL"} { utl::error FLW 130 "$stage: $name could not be made." }
       [$diode findITerm A] connect [$iterm getNet]
       if {$place ne {}} {
         lassign $place x y orient
