@@ -60,7 +60,7 @@ proc macro_diode_rows {} {
 # a site for each diode of one macro edge, in the rows out from its halo:
 # diodes in the order of their pins, each in the nearest row where it stands
 # within max_shift of its pin's x, past the diode before it; {} where none
-proc macro_diode_sites {targets rows outward width site max_shift} {
+proc macro_diode_sites {targets rows outward width site max_shift taken} {
   set sites {}
   set free {}
   foreach target $targets { lappend sites {} }
@@ -79,6 +79,15 @@ proc macro_diode_sites {targets rows outward width site max_shift} {
       foreach segment $segments {
         lassign $segment -> x0 x1 orient
         set start [expr {$x0 + $site * int(ceil(double(max($x, $x0) - $x0) / $site))}]
+        # past the diodes that stand in the row already
+        if {[dict exists $taken $y]} {
+          foreach span [lsort -integer -index 0 [dict get $taken $y]] {
+            lassign $span t0 t1
+            if {$t0 < $start + $width && $t1 > $start} {
+              set start [expr {$x0 + $site * int(ceil(double($t1 - $x0) / $site))}]
+            }
+          }
+        }
         if {$start + $width <= $x1} { set placed 1; break }
       }
       if {$placed && $start - $target <= $max_shift} {
@@ -102,6 +111,15 @@ proc macro_diodes_insert {stage} {
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
   set rows [macro_diode_rows]
   set inputs [macro_diode_inputs]
+  # the diodes that stand already keep their sites, which new ones leave free
+  set standing {}
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $diode_master || ![string match macro_diode_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    lappend standing $inst
+  }
   # the diodes of each macro edge, with their pins' x
   set edges {}
   foreach iterm $inputs {
@@ -132,7 +150,7 @@ proc macro_diodes_insert {stage} {
           || ($edge eq "north" && $y > [$box yMax] && $y < [$box yMax] + [flow_micron 60])} { lappend near $row }
     }
     set entries [lsort -integer -index 0 $entries]
-    set sites [macro_diode_sites [lmap entry $entries {lindex $entry 0}] $near $edge $width $site [flow_micron 3]]
+    set sites [macro_diode_sites [lmap entry $entries {lindex $entry 0}] $near $edge $width $site [flow_micron 3] $taken]
     foreach entry $entries place $sites {
       lassign $entry target iterm
       # a pin whose net a repair split from its diode gets another one
@@ -159,8 +177,9 @@ proc macro_diodes_insert {stage} {
   }
   if {[llength $added]} {
     # the diodes stay where they were put, and the cells under them move
+    foreach diode $standing { $diode setPlacementStatus FIRM }
     detailed_placement
-    foreach diode $added { $diode setPlacementStatus PLACED }
+    foreach diode [concat $standing $added] { $diode setPlacementStatus PLACED }
     global_connect
   }
   utl::info FLW 134 "$stage: [expr {[llength $added] - $unsited}] diodes put in the rows beside their pins, $unsited left to the legalizer."
