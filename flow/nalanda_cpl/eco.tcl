@@ -56,7 +56,9 @@ if {$failing || $antennas > 0 || $electrical > 0} {
   estimate_parasitics -placement
   flow_read_extracted $flow_dir/5_eco.input
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_utilisation
+  # the resizer's pin swaps crashed it (signal 11 in SwapPinsMove) in the second
+  # pass of the build with diodes beside the SRAM inputs
+  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_utilisation -skip_pin_swap
   repair_timing -hold -hold_margin $repair_hold_margin -max_utilization $repair_max_utilisation
 
   # repair_timing -hold estimates every net by placement while it works, even
