@@ -11,6 +11,16 @@ its hand-off views alone. The ports and their behaviour are in
 1.0's final database that adds a diode on every input. Figures are from its
 views and its sign-off unless a line names release 1.0.
 
+Release 1.1's GDS breaks the kit's antenna rule at two SRAM inputs,
+``u_labeler.u_prev_row.u_macro/B_ADDR[8]`` (229 on Metal2) and ``B_ADDR[4]``
+(224), against 200, when the SRAMs' own wires and gates are counted and a
+diffusion counts only from the metal that joins it; release 1.0's GDS breaks
+it at the same two. Both sign-offs passed them. The flow now puts an
+``sg13g2_antennanp`` beside each SRAM input (``flow/macro_diodes.tcl``), and
+``scripts/antenna_strict.py`` judges the final GDS so; no hand-off views of
+that build are written here, and the views and figures below stay release
+1.1's.
+
 Hand-off views
 --------------
 

@@ -205,6 +205,21 @@ extraction. Records are in this folder.
      - 0
      - 0 (862 rules), LVS passes; 0 router violations, 0 antenna nets
      - 1,101,168 final
+   * - antenna-1
+     - 004a9d9
+     - 8
+     - a diode beside every SRAM input from global route on; built again
+       from an empty folder; whole sign-off SIGNOFF OPEN (clocks); the
+       strict antenna check finds no SRAM input, 2 cell inputs at 200.6 and
+       200.1. Release 1.0's flow (fa304b0) routed but its ECO stopped
+       (GRT-0183)
+     - +0.313 (sign-off); +0.039 placed (flow)
+     - 0
+     - +0.105 (sign-off)
+     - 0
+     - 0 (862 rules), LVS passes; 0 router violations, 0 antenna nets by
+       the command; 2 nets by the strict count
+     - 1,114,375 final
 
 ``signoff.csv`` holds the main figures of release 1.1 (``nalanda_cpl_eco``),
 written by ``signoff run --record`` on eco-5's database before the release
@@ -230,7 +245,7 @@ Records: ``trial.rst`` (rows trial-8 and trial-4), ``route.rst`` (route-4),
 (route-11), ``release1.rst`` (release-1), ``eco1.rst`` (eco-1 to eco-5),
 ``release11.rst`` (release-1.1), ``l8_trial.rst`` (l8-trial, with the
 derivative's bench and early runs l8-bench and l8-early), ``l8_pass1.rst``
-(l8-pass1) and ``l8_repeat.rst`` (l8-repeat). ``signoff.csv`` also holds the
-derivative's figures (``nalanda_cpl_l8``), written by run l8-repeat's second
-whole sign-off with ``--record``; run l8-pass1's are the file's rows at
-commit ``aab1879``.
+(l8-pass1), ``l8_repeat.rst`` (l8-repeat) and ``antenna1.rst`` (antenna-1). ``signoff.csv`` also holds the
+derivative's figures (``nalanda_cpl_l8``), written by run antenna-1's whole
+sign-off with ``--record``; run l8-repeat's are the file's rows at commit
+``c7de389`` and run l8-pass1's at ``aab1879``.

@@ -53,17 +53,17 @@ nalanda_cpl_l8,bench_pixel_rate,2
 nalanda_cpl_l8,bench_search_cycles,2489
 nalanda_cpl_l8,bench_search_passes,16
 nalanda_cpl_l8,bench_search_tips,512
-nalanda_cpl_l8,cell_area_um2,1.10117e+06
+nalanda_cpl_l8,cell_area_um2,1.11438e+06
 nalanda_cpl_l8,core_area_um2,3.44391e+06
 nalanda_cpl_l8,die_area_um2,3.52719e+06
 nalanda_cpl_l8,excepted_endpoints,2998
 nalanda_cpl_l8,exceptions,12
-nalanda_cpl_l8,hold_slack_ns,0.103632
+nalanda_cpl_l8,hold_slack_ns,0.105257
 nalanda_cpl_l8,max_delays_ns,48.695
 nalanda_cpl_l8,passthrough_latency_spread,0
 nalanda_cpl_l8,period_ns,8.695
-nalanda_cpl_l8,power_mw,53.0471
-nalanda_cpl_l8,setup_slack_ns,0.156363
+nalanda_cpl_l8,power_mw,53.0937
+nalanda_cpl_l8,setup_slack_ns,0.312948
 nalanda_cpl_l8,synth_cells,73235
 nalanda_cpl_l8,timed_endpoints,29504
-nalanda_cpl_l8,wire_length_um,4.34696e+06
+nalanda_cpl_l8,wire_length_um,4.36939e+06

@@ -24,17 +24,30 @@ by `make final` at the previous commit, whose stage inputs are the same, and
 acceptance check passed on them with 480 um top wires into the west inputs,
 and it refused release 1.0's views by the kit's antenna rule.
 No item of release 1.x is pending. Release 1.0 stays
-buildable and signed off beside it: `make` rebuilds its database unchanged
-and the ECO runs on a copy.
+buildable and signed off beside it, from its own commit, and the ECO runs on
+a copy of its database.
+
+Release 1.x's GDS breaks the kit's antenna rule at two SRAM inputs, although
+both sign-offs passed. Measured on the GDS with the SRAMs' own wires and
+gates, and with a diode or driver counted only from the metal that joins it,
+`u_labeler.u_prev_row.u_macro/B_ADDR[8]` reaches 229 and `B_ADDR[4]` 224 on
+Metal2, against 200, in release 1.0's and release 1.1's GDS as built at
+commit `c7de389`; the derivative's, `B_ADDR[5]`, 237. The command's antenna
+and DRC checks pass them: its deck counts a diffusion that only a higher
+metal joins, and OpenROAD's `check_antennas` adds no macro's own wire. Those
+figures were not measured by a run of this project. From commit `1e62eee`
+the flow puts a diode beside every SRAM input, and each design's own checks
+run the kit's antenna deck with that stricter count on its final GDS
+(section "Diodes at the SRAM inputs"). `make` therefore no longer rebuilds
+release 1.x's databases: they build from their release commits.
 
 The eight-lane derivative (`LANES` = 8, `signoff/nalanda_cpl_l8.toml`) is not
 signed off: its whole pass is recorded with every miss in `tb/pending`,
 and its RTL and outline are frozen, the outline held by its sign-off as a
 die-area goal (section "Eight-lane derivative" below).
-Release 1.x's stage inputs are those of its release commit, so `make`
-rebuilds release 1.0's database and release 1.1's ECO unchanged: on
-2026-12-25 at commit `22f6a23`, `make final NUM_THREADS=8` and `make
-eco-final` rebuilt them from an empty build folder, every stage's stamp
+Up to commit `c7de389` release 1.x's stage inputs were those of its release
+commit: on 2026-12-25 at commit `22f6a23`, `make final NUM_THREADS=8` and
+`make eco-final` rebuilt them from an empty build folder, every stage's stamp
 equalled the one that the release commit's Makefile computes on the same
 files, and `make handoff-views` gave all 16 sums of release 1.1's views below
 (GDS and SPEF included) and 13 of release 1.0's 16 (its GDS and SPEF carry
@@ -160,9 +173,12 @@ It is not signed off. Its first full pass, run l8-pass1 at commit `30f3313`
 `signoff run signoff/nalanda_cpl_l8.toml`. Run l8-repeat
 (`runs/l8_repeat.rst`) built the same stage inputs again from an empty build
 folder on another machine: placement and the clock tree repeated, the routes
-did not. Its whole sign-off at commit `e566174` gave SIGNOFF OPEN, 28 checks passed and `clocks` open on
-the port skew at `u_report.tip_level[1]_reg`; its misses
-stand in `tb/pending`, each with its figure. Its RTL is frozen at the
+did not. Run antenna-1 (`runs/antenna1.rst`) built it again with a diode
+beside every SRAM input, at stage inputs of commit `004a9d9`: its whole
+sign-off gave SIGNOFF OPEN, 28 checks passed and `clocks` open on the port
+skew at `u_report.tip_level[1]_reg`, as in l8-repeat; its misses, the strict
+antenna check's two cell inputs among them, stand in `tb/pending`, each with
+its figure. Its RTL is frozen at the
 files of `design_l8.json` as of commit `1a57537` (`make l8-freeze-check`),
 and its outline is fixed in the specification (section "Eight-lane
 derivative") and held by its sign-off as the locked goal `die_area_um2`,
@@ -173,22 +189,22 @@ derivative") and held by its sign-off as the locked goal `die_area_um2`,
 | core | 2,348.16 | 1,466.64 | 3,443,905 |
 | die | 2,368.32 | 1,489.32 | 3,527,186 |
 
-Figures of run l8-repeat (stage inputs of `30f3313`, sign-off at
-`e566174`); the bench figures are also those of run l8-bench
-(`runs/l8_trial.rst`):
+Figures of run antenna-1 (`runs/antenna1.rst`, stage inputs of `004a9d9`,
+with a diode beside every SRAM input), unless a row names run l8-repeat;
+the bench figures are also those of run l8-bench (`runs/l8_trial.rst`):
 
 | Target | Limit | Measured |
 |---|---|---|
 | search of 512 tips, 16 passes | at most 2,500 cycles | 2,489 cycles (bench, sign-off) |
 | die area | 3,527,181 to 3,527,191 um2 (goal) | 3,527,186 um2 (sign-off goals) |
 | placed setup, slow corner, flow's timing | within about 5% of 8.695 ns (no worse than -0.43 ns) | +0.039 ns, TNS 0 |
-| setup and hold (sign-off) | met in both modes at every corner | met: setup +0.156 ns, hold +0.104 ns, both modes, every corner |
-| lane pairs in their channels | pair 2k, 2k+1 under bank k, at most 65% | density 54.2% to 58.8% placed, 58.5% to 63.0% after the tree, 59.1% to 63.7% routed; every lane flop in its region up to the tree, 353 of 354 of lanes 0 and 1 routed |
-| slew and capacitance | Liberty and SDC limits, 10% free (own) | met: 10.0% of the slew limit and 29.2% of the capacitance limit free at worst |
-| clock skew at the port registers | 0.5 ns from the mean (sign-off); 0.30 ns and 3.0 ns insertion (own) | missed: `u_report.tip_level[1]_reg` 0.648 ns from the mean (sign-off); report input 0.552 ns skew and 3.348 ns insertion at the slow corner (own); report outputs 2.996 ns |
-| antennas, input diodes | a diode within 40 um of every input; 480 um top wires accepted | missed: 49 of 50 inputs, `ring_shift`'s only diode 680 um from its pin (own); the acceptance top with 480 um west wires passed |
-| size | 64,000 cells (the command's bar 96,000) | 63,269 by the command's count (buffers and ties aside), 73,235 after synthesis, 79,867 in the final database |
-| cell area, utilization | 47% at the floorplan | 47.0% at the floorplan, 51.7% routed |
+| setup and hold (sign-off) | met in both modes at every corner | met: setup +0.313 ns, hold +0.105 ns, both modes, every corner |
+| lane pairs in their channels | pair 2k, 2k+1 under bank k, at most 65% | density 54.2% to 58.8% placed, 58.5% to 63.0% after the tree, 59.8% to 63.9% routed; every lane flop in its region up to the tree, 353 of 354 of lanes 0 and 1 routed |
+| slew and capacitance | Liberty and SDC limits, 10% free (own) | met: 11.4% of the slew limit and 30.0% of the capacitance limit free at worst |
+| clock skew at the port registers | 0.5 ns from the mean (sign-off); 0.30 ns and 3.0 ns insertion (own) | missed: `u_report.tip_level[1]_reg` 0.683 ns from the mean, 2 of 151 port registers over (sign-off); report input 0.591 ns skew and 3.386 ns insertion at the slow corner, report outputs 3.047 ns insertion (own) |
+| antennas, input diodes | a diode within 40 um of every input; 480 um top wires accepted; the kit's rule in the GDS | a diode within 30.4 um of each of the 50 inputs (own); the acceptance top with 480 um west wires passed (run l8-repeat's views); 2,170 diodes at the SRAM inputs and no SRAM input over the rule; missed: 2 nets at 200.6 and 200.1 against 200 by the strict count (own), none at an SRAM input |
+| size | 64,000 cells (the command's bar 96,000) | 63,269 by the command's count (buffers and ties aside), 73,235 after synthesis, 82,156 in the final database, 2,170 of them SRAM-input diodes |
+| cell area, utilization | 47% at the floorplan | 47.0% at the floorplan, 52.1% routed |
 
 What stands open for the derivative, besides the misses above: its routes
 do not repeat across machines, so l8-pass1's slew and capacitance misses
@@ -201,6 +217,47 @@ survivors 7, 30 and 94 (30 is killed by the own check `extra-cases`, which
 the command's design check, at most twelve bench runs, keeps out of its
 bench). The derivative's `make l8-handoff` wrote its views to
 `build/l8_handoff`, and their 67 checks and the acceptance passed.
+
+## Diodes at the SRAM inputs
+
+Each SRAM input brings a gate and a piece of the macro's own wire that the
+macro's LEF gives as partial metal area: `B_ADDR` of the 2P macros 13.3 um2
+of Metal2 on a gate of 0.20 um2, a ratio of 66 against the kit's 200 before
+any route reaches it. OpenROAD's `check_antennas` leaves that wire out, and
+the command's deck passes a net whose diffusion joins it only through a
+higher metal, so a long Metal2 route into such a pin broke the kit's rule
+in the GDS while every check passed. The global-route stage
+(`flow/macro_diodes.tcl`) therefore puts an `sg13g2_antennanp` beside each
+of the 2,104 SRAM inputs before the route, each in one of the four rows past
+the macro's halo within 3 um of its pin's x, and again after the repair rounds
+on each input that a repair split from its diode; the legalizer moves the
+other cells. A tie cell or driver beside a pin would protect it too, but the
+legalizer moves those when the diodes come, so only diodes count.
+
+`scripts/antenna_strict.py` stands in for the command on this rule: it runs
+a run-time copy of the kit's `antenna.drc` in which a diffusion counts only
+from the metal that joins it, on each final GDS with the SRAMs merged in,
+and fails on any marker. The command's own antenna and DRC checks stay as
+they are and pass on all three designs before and after the diodes; no
+pending row can hold this, since no item of the command fails.
+
+Run antenna-1 (`runs/antenna1.rst`) built the derivative and release 1.0's
+flow with the diodes from an empty build folder:
+
+| Design | Diodes at SRAM inputs | Strict antenna check on the final GDS | Sign-off |
+|---|---|---|---|
+| derivative (`build/l8`) | 2,170: 2,104 before global routing and 66 after its repair rounds, the farthest 49.9 um from its pin there | no SRAM input over the rule; missed: 2 cell inputs at 200.6 and 200.1 against 200, which `check_antennas` reads at 196.74 and 199.18 (`tb/pending`) | SIGNOFF OPEN, 28 checks passed, `clocks` open on the port skew (0.683 ns against 0.5, in `tb/pending`); setup +0.313 ns, hold +0.105 ns; the command's `antenna` and `drc` pass |
+| release 1.0's flow (`build/flow`) | 2,225: 2,104 and 121 | not judged: the ECO stage stopped in its first pass (`GRT-0183`, heap underflow in the global router on `report_rd_data[179]` during antenna repair), so there is no final GDS; the route stage's layout before the ECO passed with no marker | not run |
+| release 1.1's ECO (`build/eco`) | from release 1.0's final database | not built | not run |
+
+So at this commit `make final` fails for release 1.0's flow, and with it
+`make eco-final` and `make signoff`; release 1.x's signed-off databases come
+from their release commits and keep the two antenna faults above. What
+stays open: the global router's error in release 1.0's ECO; the strict
+count's two cell inputs in the derivative, which the flow's antenna repair
+would reach with a margin under 200 after detailed routing (now it repairs
+only what `check_antennas` reads over 200); the derivative's port skew and
+the own port targets in `tb/pending`.
 
 ## RTL freeze
 
@@ -248,7 +305,7 @@ own figures are marked as such.
 | static IR drop | 3% per rail | 0.129% VDD, 0.131% VSS, ideal feed at every TopMetal1 pin | release-1.1 |
 | power | not specified | 51.8 mW on the workload (typical corner) | release-1.1 |
 | DRC, LVS | clean, no waiver | DRC passes (590 rules of the kit's KLayout deck under the release bars, which leave out the kit's extra rules at this size; 862 in the recording run, eco-5; density not checked); LVS passes with the SRAMs as black boxes | release-1.1 |
-| antennas | none inside; a top wire of any length into each input | none inside; a diode of 2.0 um2 on each of the 50 inputs, and the acceptance top with 480 um west wires within the kit's rule (nearest net at 2.5% of its limit); release 1.0's views refused by it | release-1.1 |
+| antennas | none inside; a top wire of any length into each input | missed inside: the command's check and `check_antennas` found none, but two SRAM inputs break the kit's rule in the GDS when a diffusion counts only from the metal that joins it (`u_labeler.u_prev_row.u_macro/B_ADDR[8]` 229 and `B_ADDR[4]` 224 on Metal2 against 200, not measured by a run here; section "Diodes at the SRAM inputs"); a diode of 2.0 um2 on each of the 50 inputs, and the acceptance top with 480 um west wires within the kit's rule (nearest net at 2.5% of its limit); release 1.0's views refused by it | release-1.1 |
 | slew, capacitance, fanout | Liberty and SDC limits; 10% of each limit free (the flow's margin) | met; by pin at both corners at least 10.0% of the slew limit free (`_075583_/A` 1.3498 of 1.5 ns) and 28.9% of the capacitance limit (own check); worst SRAM output load 20.0 fF against 64 (sign-off) | release-1.1 |
 | scan | 8 chains on core_clk, 1 on ring_clk | every chain shifts at its traced length, 667 or 668 flops on core_clk and 269 on ring_clk | release-1.1 |
 | four-state after reset | no control output unknown | every control output known in test and functional mode; scan outputs carry unknown scan data | release-1.1 |
@@ -297,13 +354,16 @@ The test command, which CI runs through `.ci/run`:
 It runs the model tests and the case-file check, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement with its checks
 (unconstrained endpoints, unmatched constraints, macro legality, supply
-connections), the floorplan and scan target check with its bad cases, and
-`signoff run --early` on the placed database. Beside them, on
+connections), the floorplan and scan target check with its bad cases,
+`signoff run --early` on the placed database, and the strict antenna check on
+its three small layouts (`make antenna-strict-cases`). Beside them, on
 `CI_L8_THREADS` (4) and `CI_L8_BENCH_THREADS` (3) threads, it runs the same
 for the eight-lane derivative (`make ci-l8`): `signoff run
 signoff/nalanda_cpl_l8.toml --only lock,design,bench,coverage,mutants`, its
 RTL freeze check, its flow through placement with the flow's checks and the
-floorplan check, and its `--early` run. At commit `7336dce` it passed in
+floorplan check, and its `--early` run. At commit `fa304b0` it passed in
+about 28 minutes in a clean clone with an empty HOME on 2 threads for each
+part, beside two flow runs and a sign-off. At commit `7336dce` it passed in
 849 s in a clean clone with an empty HOME on 4 threads for each part, alone
 on the machine; at `22f6a23`, in 839 s on 2, 2 and 1 threads beside an
 8-thread flow run (989 s at `8d03f92`, before the lane regions). It took 674 s at four threads
@@ -389,7 +449,13 @@ only when the content of its inputs changes:
 
 The own checks alone, on the final database: `make own-checks`, or
 `scan-shift`, `four-state`, `port-targets`, `power-gating` and their `-bad`
-targets.
+targets. The strict antenna check on a final GDS, about 15 to 30 minutes a
+design at `ANTENNA_THREADS` (4), which `make signoff`, `eco-own-checks` and
+`l8-own-checks` also run:
+
+    make antenna-strict       # build/flow/6_final.gds
+    make eco-antenna-strict   # build/eco/6_final.gds
+    make l8-antenna-strict    # build/l8/6_final.gds
 
 The hand-off views of release 1.1's final database (GDS, abstract LEF with antenna
 areas, Liberty in both modes at the slow and fast corners with supply pins,
@@ -420,13 +486,18 @@ The project's own scripts cover what the command does not measure:
 | `scripts/extra_cases.py` | the RTL bench on case files beyond the command's twelve bench runs (`extreme_sum_parity`), for both lane counts |
 | `scripts/handoff_check.py` | hand-off views present, their pins, directions and outline alike, antenna values on the abstract's pins (for release 1.1 a diode's diffusion on every input), Liberty corners distinct and supplies as pg pins, both modes' clocks, the SHA-256 sums |
 | `scripts/handoff_read.tcl` | the abstract and the four Liberty views read back into OpenROAD without a warning |
+| `scripts/antenna_strict.py` | the kit's antenna rules on the final GDS, SRAMs' own metal and gates included, with a diode or driver counted only from the metal that joins it (a run-time copy of the kit's `antenna.drc` with three edits); any marker fails |
 | `scripts/eco_check.tcl` | release 1.1's targets on its final database: a diode within 40 um of every input pin, 10% of every slew and capacitance limit free, pin by pin at both corners |
 | `scripts/layer_density.py` | metal density of the GDS per layer, over the die and in the kit's 800 um windows (figures for the integration notes) |
 | `scripts/static_pins.tcl` | latency of `scan_en` and `test_mode` to the registers at the slow corner (figures for the integration notes) |
 | `scripts/handoff_accept.tcl` | a top built from the views alone: the block placed as a macro with its west inputs driven from 480 um away, its supplies joined from TopMetal2, every signal routed on Metal2 to Metal5 without a marker, each input net judged by the kit's antenna rule with the abstract's partial and diffusion areas, timing in both modes at both corners |
 
 Each has bad inputs that it must refuse: in `tests/cases/`, and for
-`eco_check.tcl` release 1.0's database. `layer_density.py` and
+`eco_check.tcl` release 1.0's database. `antenna_strict.py` must fail on two
+small layouts that `tests/cases/antenna_strict/make_gds.py` writes at run
+time from the kit's cells, an inverter with 100 um2 of Metal2 on its input
+and no diode, and the same with a diode joined only through Metal3, and pass
+a third whose diode joins on Metal2 (`make antenna-strict-cases`, in CI). `layer_density.py` and
 `static_pins.tcl` only report figures; each was seen once to fail on a wrong
 layer or port name, and neither has a bad input in the Makefile. The scan outputs
 carry unknown scan data after a reset, since the chains end on datapath
