@@ -16,6 +16,13 @@ if {$rip} {
 
 if {[string trim [exec cat $flow_dir/5_eco_repaired.changed]]} {
   set block [flow_block]
+  # the layers and adjustments of every global route, set before the antenna
+  # repair too, since it routes the nets of its diodes again: on the default
+  # layers it stopped at GRT-0183 (heap underflow during 3D maze routing)
+  set_routing_layers -signal $route_layer_signal_min-$route_layer_max -clock $route_layer_signal_min-$route_layer_max
+  dict for {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   if {$rip} {
     # nets above the antenna ratio get diodes, which alone move, and are routed
     # again in full: in the router's session they would have no guides. This
@@ -77,10 +84,6 @@ if {[string trim [exec cat $flow_dir/5_eco_repaired.changed]]} {
     check_placement -verbose
   }
 
-  set_routing_layers -signal $route_layer_signal_min-$route_layer_max -clock $route_layer_signal_min-$route_layer_max
-  dict for {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
   # a whole global route: an incremental one in a fresh session routes only
   # the nets changed in it, and left the 171 nets that the ECO or a round had
   # taken the wires from without guides and so unrouted (parasitics check on
