@@ -108,6 +108,8 @@ if {$cap_room < $repair_cap_margin} {
   utl::error FLW 116 [format "%.1f%% of the capacitance limit free at worst; the ECO buffers by slew only." $cap_room]
 }
 set slow_nets {}
+set slow_loads {}
+set slow_drivers {}
 foreach scene {slow fast} {
   utl::redirectStringBegin
   report_check_types -max_slew -max_count $slew_list_length -scenes $scene -digits 4 -no_line_splits
@@ -119,9 +121,11 @@ foreach scene {slow fast} {
     incr listed
     set last_slack $slack
     if {100 * $slack / $limit >= $repair_slew_margin} continue
-    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net [$iterm getNet]
     if {[$net getSigType] ne "SIGNAL"} { utl::error FLW 115 "pin $name of [$net getSigType] net [$net getName] is inside the slew margin." }
     dict set slow_nets [$net getName] [format "%s %.3f/%.2f ns %s" $name $slew $limit $scene]
+    if {[$iterm isInputSignal]} { dict lappend slow_loads [$net getName] $name } else { dict set slow_drivers [$net getName] 1 }
   }
   if {!$listed || ($listed == $slew_list_length && $last_slack < 0.15)} {
     utl::error FLW 117 "the $scene slew list of $listed pins ends at $last_slack ns of slack."
@@ -136,9 +140,30 @@ dict for {net_name worst} $slow_nets {
   }
   if {$driver eq ""} { utl::error FLW 124 "net $net_name is inside the slew margin and has no cell driver." }
   set buffer slew_buffer_$pass\_$buffers
-  insert_buffer -buffer_cell $eco_slew_buffer -net [get_nets $net_name] \
-    -location [lmap value [[$driver getInst] getLocation] {flow_um $value}] -buffer_name $buffer -net_name net_$buffer
-  utl::info FLW 118 "pass $pass: net $net_name from [[$driver getInst] getName] gets $buffer (pin $worst)."
+  # a driver inside the margin gets a buffer beside it, which takes the net's
+  # load off it. Loads inside the margin behind a driver outside it get a
+  # buffer beside them, which takes the wire to them off their pins: a buffer
+  # at the driver left tip bank 2's A_BM[31] at 0.427 ns against its 0.38 ns
+  # limit at the fast corner, a slew made by 130 um of wire to the pin, which
+  # a stronger driver does not cut
+  set loads [expr {[dict exists $slow_loads $net_name] ? [lsort -unique [dict get $slow_loads $net_name]] : {}}]
+  if {[llength $loads] && ![dict exists $slow_drivers $net_name]} {
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      set box [[sta::sta_to_db_pin [get_pins $load]] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    set location [list [flow_um [expr {$sum_x / [llength $loads]}]] [flow_um [expr {$sum_y / [llength $loads]}]]]
+    insert_buffer -buffer_cell $eco_slew_buffer -net [get_nets $net_name] -load_pins [get_pins $loads] \
+      -location $location -buffer_name $buffer -net_name net_$buffer
+    utl::info FLW 126 "pass $pass: [llength $loads] loads of net $net_name get $buffer beside them at $location (pin $worst)."
+  } else {
+    insert_buffer -buffer_cell $eco_slew_buffer -net [get_nets $net_name] \
+      -location [lmap value [[$driver getInst] getLocation] {flow_um $value}] -buffer_name $buffer -net_name net_$buffer
+    utl::info FLW 118 "pass $pass: net $net_name from [[$driver getInst] getName] gets $buffer (pin $worst)."
+  }
   incr buffers
 }
 
