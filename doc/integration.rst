@@ -17,9 +17,11 @@ Release 1.1's GDS breaks the kit's antenna rule at two SRAM inputs,
 diffusion counts only from the metal that joins it; release 1.0's GDS breaks
 it at the same two. Both sign-offs passed them. The flow now puts an
 ``sg13g2_antennanp`` beside each SRAM input (``flow/macro_diodes.tcl``), and
-``scripts/antenna_strict.py`` judges the final GDS so; no hand-off views of
-that build are written here, and the views and figures below stay release
-1.1's.
+``scripts/antenna_strict.py`` judges the final GDS so. Run antenna-2 built
+release 1.0's flow and release 1.1's ECO so (``runs/antenna2.rst``): the
+strict check passes both GDS, with no marker. That build is
+not a release and no hand-off views of it are written here; the views and
+figures below stay release 1.1's.
 
 Hand-off views
 --------------

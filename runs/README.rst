@@ -220,15 +220,32 @@ extraction. Records are in this folder.
      - 0 (862 rules), LVS passes; 0 router violations, 0 antenna nets by
        the command; 2 nets by the strict count
      - 1,114,375 final
+   * - antenna-2
+     - 10f6cae, 131f2fa
+     - 4
+     - release 1.0's ECO and final stage on antenna-1's routed database
+       (its antenna repair now on the flow's layers) and release 1.1's ECO
+       on it (slew buffer beside the loads); whole sign-offs: release 1.0
+       SIGNOFF FAIL (electrical, one SRAM pin's slew), release 1.1
+       SIGNOFF FAIL (goal of setup +0.246 missed at +0.154); the strict antenna check passes both GDS
+     - +0.149 (1.0), +0.154 (1.1) (sign-off)
+     - 0
+     - +0.101 (1.0), +0.101 (1.1) (sign-off)
+     - 0
+     - 0 (862 rules) in both, LVS passes; 0 router violations, 0 antenna
+       nets by the command and by the strict count
+     - 934,772 (1.0), 935,113 (1.1) final
 
-``signoff.csv`` holds the main figures of release 1.1 (``nalanda_cpl_eco``),
-written by ``signoff run --record`` on eco-5's database before the release
-run, and those of release-1 (``nalanda_cpl``), written by ``signoff
-run --record`` on that run's database in a run of its own after the release
-run (the command refuses to record in a release run; that run also gave
-SIGNOFF PASS, 29 checks passed, ``record`` not applicable). Release-1 itself
-was compared with route-11's figures and passed that check; the file held
-route-7's before that, and route-8 passed against them.
+``signoff.csv`` holds the main figures of run antenna-2's two builds
+(``nalanda_cpl`` and ``nalanda_cpl_eco``), written by their whole sign-offs
+with ``--record``. Up to commit ``3ee47ca`` it held release 1.1's, written by
+``signoff run --record`` on eco-5's database before the release run, and
+release-1's, written by ``signoff run --record`` on that run's database in a
+run of its own after the release run (the command refuses to record in a
+release run; that run also gave SIGNOFF PASS, 29 checks passed, ``record``
+not applicable). Release-1 itself was compared with route-11's figures and
+passed that check; the file held route-7's before that, and route-8 passed
+against them.
 
 Route-10 ran in a clean clone of ``ce19c88``, which was brought forward to
 ``fc62d5f`` (the ECO's setup margin) during its detailed route, before its ECO
@@ -245,7 +262,8 @@ Records: ``trial.rst`` (rows trial-8 and trial-4), ``route.rst`` (route-4),
 (route-11), ``release1.rst`` (release-1), ``eco1.rst`` (eco-1 to eco-5),
 ``release11.rst`` (release-1.1), ``l8_trial.rst`` (l8-trial, with the
 derivative's bench and early runs l8-bench and l8-early), ``l8_pass1.rst``
-(l8-pass1), ``l8_repeat.rst`` (l8-repeat) and ``antenna1.rst`` (antenna-1). ``signoff.csv`` also holds the
+(l8-pass1), ``l8_repeat.rst`` (l8-repeat), ``antenna1.rst`` (antenna-1) and
+``antenna2.rst`` (antenna-2). ``signoff.csv`` also holds the
 derivative's figures (``nalanda_cpl_l8``), written by run antenna-1's whole
 sign-off with ``--record``; run l8-repeat's are the file's rows at commit
 ``c7de389`` and run l8-pass1's at ``aab1879``.

@@ -39,7 +39,9 @@ figures were not measured by a run of this project. From commit `1e62eee`
 the flow puts a diode beside every SRAM input, and each design's own checks
 run the kit's antenna deck with that stricter count on its final GDS
 (section "Diodes at the SRAM inputs"). `make` therefore no longer rebuilds
-release 1.x's databases: they build from their release commits.
+release 1.x's released databases: they build from their release commits.
+What `make` builds at this commit from release 1.x's sources is not a
+release: run antenna-2 built it, and its state is in that section.
 
 The eight-lane derivative (`LANES` = 8, `signoff/nalanda_cpl_l8.toml`) is not
 signed off: its whole pass is recorded with every miss in `tb/pending`,
@@ -241,23 +243,29 @@ and fails on any marker. The command's own antenna and DRC checks stay as
 they are and pass on all three designs before and after the diodes; no
 pending row can hold this, since no item of the command fails.
 
-Run antenna-1 (`runs/antenna1.rst`) built the derivative and release 1.0's
-flow with the diodes from an empty build folder:
+Run antenna-1 (`runs/antenna1.rst`) built the derivative from an empty build
+folder; run antenna-2 (`runs/antenna2.rst`) built release 1.0's flow from
+antenna-1's routed database and release 1.1's ECO on it:
 
 | Design | Diodes at SRAM inputs | Strict antenna check on the final GDS | Sign-off |
 |---|---|---|---|
-| derivative (`build/l8`) | 2,170: 2,104 before global routing and 66 after its repair rounds, the farthest 49.9 um from its pin there | no SRAM input over the rule; missed: 2 cell inputs at 200.6 and 200.1 against 200, which `check_antennas` reads at 196.74 and 199.18 (`tb/pending`) | SIGNOFF OPEN, 28 checks passed, `clocks` open on the port skew (0.683 ns against 0.5, in `tb/pending`); setup +0.313 ns, hold +0.105 ns; the command's `antenna` and `drc` pass |
-| release 1.0's flow (`build/flow`) | 2,225: 2,104 and 121 | not judged: the ECO stage stopped in its first pass (`GRT-0183`, heap underflow in the global router on `report_rd_data[179]` during antenna repair), so there is no final GDS; the route stage's layout before the ECO passed with no marker | not run |
-| release 1.1's ECO (`build/eco`) | from release 1.0's final database | not built | not run |
+| derivative (`build/l8`), run antenna-1 | 2,170: 2,104 before global routing and 66 after its repair rounds, the farthest 49.9 um from its pin there | no SRAM input over the rule; missed: 2 cell inputs at 200.6 and 200.1 against 200, which `check_antennas` reads at 196.74 and 199.18 (`tb/pending`) | SIGNOFF OPEN, 28 checks passed, `clocks` open on the port skew (0.683 ns against 0.5, in `tb/pending`); setup +0.313 ns, hold +0.105 ns; the command's `antenna` and `drc` pass |
+| release 1.0's flow (`build/flow`), run antenna-2 | 2,225: 2,104 and 121; the ECO's antenna repair 103 more | passes: 31 rules, no marker | SIGNOFF FAIL, 28 checks passed, `electrical` failed on one pin: `u_tipstore.u_tip_bank2.u_macro/A_BM[31]` 0.7776 ns against the SRAM's 0.5952 at the slow corner (a net that the flow's last ECO pass routed and no pass judged; in `tb/pending`, with which `--only electrical` gives open); setup +0.149 ns, hold +0.101 ns; `antenna`, `drc` (862 rules) and `lvs` pass |
+| release 1.1's ECO (`build/eco`), run antenna-2 | release 1.0's 2,225 (its rounds add 2 on other nets, and it puts 50 at the block's inputs) | passes: 31 rules, no marker | SIGNOFF FAIL, 29 checks passed, `goals` failed on setup only: +0.154 ns against the goal of +0.246 ns, run release-1's figure, since its input gives +0.149 (in `tb/pending`); hold +0.101 ns; `electrical`, `frozen`, `antenna`, `drc` (862 rules) and `lvs` pass |
 
-So at this commit `make final` fails for release 1.0's flow, and with it
-`make eco-final` and `make signoff`; release 1.x's signed-off databases come
-from their release commits and keep the two antenna faults above. What
-stays open: the global router's error in release 1.0's ECO; the strict
-count's two cell inputs in the derivative, which the flow's antenna repair
-would reach with a margin under 200 after detailed routing (now it repairs
-only what `check_antennas` reads over 200); the derivative's port skew and
-the own port targets in `tb/pending`.
+The two flow changes of run antenna-2: release 1.0's ECO sets the
+global-route layers before its antenna repair, whose reroute on the default
+layers had stopped at `GRT-0183`; release 1.1's ECO puts a slew buffer
+beside the loads when the driver is outside the margin, since a buffer at
+the driver left `A_BM[31]` over its limit pass after pass.
+
+Release 1.x's signed-off databases come from their release commits and keep
+the two antenna faults above; what `make` builds here from release 1.x's
+sources is not a release and has no hand-off views. What stays open:
+release 1.0's build fails `electrical` on `A_BM[31]` and release 1.1's misses its setup goal (both in `tb/pending`), so neither is signed off; the strict count's two cell inputs in the derivative, which the
+flow's antenna repair would reach with a margin under 200 after detailed
+routing (now it repairs only what `check_antennas` reads over 200); the
+derivative's port skew and the own port targets in `tb/pending`.
 
 ## RTL freeze
 
@@ -305,7 +313,7 @@ own figures are marked as such.
 | static IR drop | 3% per rail | 0.129% VDD, 0.131% VSS, ideal feed at every TopMetal1 pin | release-1.1 |
 | power | not specified | 51.8 mW on the workload (typical corner) | release-1.1 |
 | DRC, LVS | clean, no waiver | DRC passes (590 rules of the kit's KLayout deck under the release bars, which leave out the kit's extra rules at this size; 862 in the recording run, eco-5; density not checked); LVS passes with the SRAMs as black boxes | release-1.1 |
-| antennas | none inside; a top wire of any length into each input | missed inside: the command's check and `check_antennas` found none, but two SRAM inputs break the kit's rule in the GDS when a diffusion counts only from the metal that joins it (`u_labeler.u_prev_row.u_macro/B_ADDR[8]` 229 and `B_ADDR[4]` 224 on Metal2 against 200, not measured by a run here; section "Diodes at the SRAM inputs"); a diode of 2.0 um2 on each of the 50 inputs, and the acceptance top with 480 um west wires within the kit's rule (nearest net at 2.5% of its limit); release 1.0's views refused by it | release-1.1 |
+| antennas | none inside; a top wire of any length into each input | missed inside: the command's check and `check_antennas` found none, but two SRAM inputs break the kit's rule in the GDS when a diffusion counts only from the metal that joins it (`u_labeler.u_prev_row.u_macro/B_ADDR[8]` 229 and `B_ADDR[4]` 224 on Metal2 against 200, not measured by a run here; section "Diodes at the SRAM inputs"); a diode of 2.0 um2 on each of the 50 inputs, and the acceptance top with 480 um west wires within the kit's rule (nearest net at 2.5% of its limit); release 1.0's views refused by it; run antenna-2's build of release 1.x's sources, with diodes at the SRAM inputs, passes the strict count (not a release) | release-1.1, antenna-2 |
 | slew, capacitance, fanout | Liberty and SDC limits; 10% of each limit free (the flow's margin) | met; by pin at both corners at least 10.0% of the slew limit free (`_075583_/A` 1.3498 of 1.5 ns) and 28.9% of the capacitance limit (own check); worst SRAM output load 20.0 fF against 64 (sign-off) | release-1.1 |
 | scan | 8 chains on core_clk, 1 on ring_clk | every chain shifts at its traced length, 667 or 668 flops on core_clk and 269 on ring_clk | release-1.1 |
 | four-state after reset | no control output unknown | every control output known in test and functional mode; scan outputs carry unknown scan data | release-1.1 |
